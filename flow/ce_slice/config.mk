@@ -81,6 +81,10 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+# The routed scan enable tree of the egress queue came out 28% slower than
+# repair_design's estimate (0.41 ns against the flip-flop's 0.32 ns, run
+# ce_slice_route_1), so design repair keeps 30% of the slew limit in hand.
+export SLEW_MARGIN = 30
 
 # Clock tree
 # The tree is built for the flip-flops alone, and the SRAMs' clock pins join
@@ -89,12 +93,17 @@ export TNS_END_PERCENT = 100
 # address paths. Timing is repaired in the hook, after the SDC has been read
 # again against the built tree. SLVT clock buffers and clusters of 30 sinks
 # keep the insertion within the slice's 220 ps; with LVT buffers it was
-# 251 ps from the pin.
+# 251 ps from the pin. Clusters of 60 um let leaf nets of the ingress FIFO's
+# gated entries reach 78 ps of slew at TT once routed (limit 60, run
+# ce_slice_route_1), so a cluster spans at most 40 um.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ce_slice/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ce_slice/post_cts.tcl
-export MACRO_CLOCK_LEAD = 12
+# Routing took 12.5 ps of bank 0's lead (12 ps aimed, -0.5 ps routed, run
+# ce_slice_route_1), so the hook aims for 18 ps: about 5 ps after the same
+# loss, and within the 25 ps allowed if routing adds instead.
+export MACRO_CLOCK_LEAD = 18
 export SKIP_REPORT_METRICS = 1

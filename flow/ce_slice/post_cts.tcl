@@ -177,10 +177,13 @@ foreach pin $::macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
-# Free the HB delay cells for hold repair
+# Free the smaller HB delay cells for hold repair
 # The platform's *xp* pattern bars them. With BUFx2 alone, one pass left
 # 13,862 hold endpoints at up to -22.9 ps at FF. The SLVT ones stay barred.
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+# With HB4 free, repair gave nearly every scan link an HB4 that then held
+# 30 to 50 ps above the margin, 10.35% of cell area against the 10% limit
+# (run ce_slice_route_1); HB1 and HB2 cover those links with less area.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}]
 
 # Repair setup and hold against the built tree
 repair_timing_helper

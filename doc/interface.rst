@@ -150,8 +150,11 @@ Register port
 
 The port is an AHB-Lite slave. A transfer starts when ``hsel``, ``hready``
 and ``htrans[1]`` are high. Every register is 32 bits wide at a word
-address. Reads and writes of a word (``hsize`` = 3'b010) complete with no wait
-state. A byte or halfword transfer gets an ERROR response and changes
+address. Writes of a word (``hsize`` = 3'b010) complete with no wait state.
+Reads of a word complete with one wait state: ``hreadyout`` is low for one
+cycle of the data phase while the port selects the register, and ``hrdata``
+is valid in the cycle after. A read that follows a write in the next
+address phase returns the written value. A byte or halfword transfer gets an ERROR response and changes
 nothing. ``hburst`` and ``hprot`` are ignored. IDLE and BUSY transfers get an
 OKAY response with no wait state. An ERROR response takes two cycles as the
 AHB-Lite protocol requires: ``hreadyout`` low with ``hresp`` high, then both

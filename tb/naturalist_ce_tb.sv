@@ -777,7 +777,9 @@ module naturalist_ce_tb;
     hsel = 1'b0;
     htrans = 2'b00;
     if (error && !(error_first && waits == 1)) fail($sformatf("AHB: ERROR at %h without its two-cycle response (%0d waits)", address, waits));
-    if (!error && waits != 0 && !ahb_wait_allowed) fail($sformatf("AHB: OKAY at %h after %0d wait states", address, waits));
+    // A word write completes at once and a word read after one wait state
+    if (!error && waits != ((!write && size == 3'b010) ? 1 : 0) && !ahb_wait_allowed)
+      fail($sformatf("AHB: OKAY %s at %h after %0d wait states", write ? "write" : "read", address, waits));
   endtask
 
   // Run every transfer in one process so that Verilator builds it once
@@ -1633,8 +1635,10 @@ module naturalist_ce_tb;
     hsel = 1'b0;
     htrans = 2'b00;
     @(posedge hclk);
+    if (hreadyout !== 1'b0 || hresp !== 1'b0) fail("AHB: back-to-back read did not take its one wait state");
+    @(posedge hclk);
     read_data = hrdata;
-    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB: back-to-back read did not complete at once");
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("AHB: back-to-back read did not complete after one wait state");
     if (address == ADDR_SEED) seed_written = data | 32'd1;
   endtask
 

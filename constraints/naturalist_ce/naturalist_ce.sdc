@@ -30,6 +30,13 @@ if {[llength $sram_cells]} {
     set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
+# Design rules
+# The slice views give their input pins no slew limit, so without a design
+# limit the flow left bist_start unbuffered across the spine, at 4 ns of
+# slew at slice 3 (run naturalist_ce_place_3). Every pin gets the scan
+# flip-flop's 320 ps.
+set_max_transition 320 [current_design]
+
 # Test controls
 # scan_mode selects the reset bypass and is never switched while a clock
 # runs, so every mode holds it.

@@ -73,6 +73,13 @@ module ce_collect (
   logic                   send_any;
   logic                   send_last;
   logic                   skid_valid;
+  // Beats taken at the pins, registered beside them before the counts and
+  // the end of the job travel west to the job control. Taken straight to
+  // the job control, m_axis_tready crossed the spine in one cycle
+  // (run naturalist_ce_place_3).
+  logic                   taken;
+  logic                   taken_unresolved;
+  logic                   taken_last;
   logic                   skid_last;
   logic                   skid_load;
   logic                   skid_clk;
@@ -323,9 +330,12 @@ module ce_collect (
       skid_last       <= 1'b0;
       out_valid       <= 1'b0;
       out_last        <= 1'b0;
-      beat_sent       <= 1'b0;
-      unresolved_sent <= 1'b0;
-      finished        <= 1'b0;
+      taken            <= 1'b0;
+      taken_unresolved <= 1'b0;
+      taken_last       <= 1'b0;
+      beat_sent        <= 1'b0;
+      unresolved_sent  <= 1'b0;
+      finished         <= 1'b0;
     end else begin
       if (skid_load) begin
         skid_valid <= 1'b1;
@@ -339,9 +349,12 @@ module ce_collect (
       end else if (out_advance) begin
         out_valid <= 1'b0;
       end
-      beat_sent       <= out_valid && m_axis_tready;
-      unresolved_sent <= out_valid && m_axis_tready && out_beat[269];
-      finished        <= out_valid && m_axis_tready && out_last;
+      taken            <= out_valid && m_axis_tready;
+      taken_unresolved <= out_valid && m_axis_tready && out_beat[269];
+      taken_last       <= out_valid && m_axis_tready && out_last;
+      beat_sent        <= taken;
+      unresolved_sent  <= taken_unresolved;
+      finished         <= taken_last;
     end
   end
 

@@ -90,6 +90,7 @@ module ce_regs (
   logic [9:0]      data_address;
   response_t       response;
   logic            ready;
+  logic            read_wait;
 
   // Registers
   logic [1:0]      ctrl;
@@ -349,7 +350,7 @@ module ce_regs (
   assign status_value = {21'd0, copy_status[8:7], start_lost_flag, copy_status[6:1], busy, core_reset};
 
   always_comb begin
-    case (haddr[11:2])
+    case (data_address)
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_CTRL:       read_value = {30'd0, ctrl_next};
       ADDR_STATUS:     read_value = status_value;
@@ -371,7 +372,11 @@ module ce_regs (
     endcase
   end
 
-  // Bus response: no wait state, or the two ERROR cycles
+  // Bus response: a write with no wait state, a read with one, or the two
+  // ERROR cycles. A read takes its address in the address phase and selects
+  // its register in the wait state, so that no path runs from the haddr pins
+  // through the read multiplexer in the 1.0 ns that the AHB input budget
+  // leaves (run naturalist_ce_place_3: -535.8 ps at hrdata).
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       response     <= RESPONSE_OKAY;
@@ -380,8 +385,14 @@ module ce_regs (
       data_write   <= 1'b0;
       data_address <= 10'd0;
       hrdata       <= 32'd0;
+      read_wait    <= 1'b0;
     end else begin
       data_write <= 1'b0;
+      read_wait  <= 1'b0;
+      if (read_wait) begin
+        hrdata <= read_value;
+        ready  <= 1'b1;
+      end
       case (response)
         RESPONSE_ERROR_FIRST: begin
           response <= RESPONSE_ERROR_SECOND;
@@ -396,7 +407,7 @@ module ce_regs (
         default: begin
         end
       endcase
-      if (transfer && response != RESPONSE_ERROR_FIRST) begin
+      if (transfer && response != RESPONSE_ERROR_FIRST && !read_wait) begin
         if (transfer_error) begin
           response <= RESPONSE_ERROR_FIRST;
           ready    <= 1'b0;
@@ -405,7 +416,8 @@ module ce_regs (
           data_write   <= hwrite;
           data_address <= haddr[11:2];
           if (!hwrite) begin
-            hrdata <= read_value;
+            read_wait <= 1'b1;
+            ready     <= 1'b0;
           end
         end
       end

@@ -132,6 +132,7 @@ module naturalist_ce (
   logic [7:0]             slice_drained;
   logic [7:0][15:0]       slice_stalls;
   logic                   slice_bist_start;
+  logic [3:0]             column_bist_start;
   logic [7:0]             slice_bist_done;
   logic [7:0][7:0]        slice_bist_fail;
   logic [8:0][3:0]        scan_chain;
@@ -370,6 +371,15 @@ module naturalist_ce (
     .slice_fail  (slice_bist_fail)
   );
 
+  // Carry the BIST start east one slice column a cycle, so that no net
+  // crosses the spine in one cycle (run naturalist_ce_place_3: -749.6 ps to
+  // slice 3). Column c starts c + 1 cycles after the sequencer, well within
+  // the 15 cycles in which the sequencer ignores the done flags. The stages
+  // copy the level, so a stop between two runs reaches every slice.
+  always_ff @(posedge clk) begin
+    column_bist_start <= {column_bist_start[2:0], slice_bist_start};
+  end
+
   // Register port and TAP
   ce_regs u_regs (
     .hclk                 (hclk),
@@ -451,7 +461,7 @@ module naturalist_ce (
     .ctl_idle    (slice_idle[0]),
     .ctl_drained (slice_drained[0]),
     .ctl_stalls  (slice_stalls[0]),
-    .bist_start  (slice_bist_start),
+    .bist_start  (column_bist_start[0]),
     .bist_done   (slice_bist_done[0]),
     .bist_fail   (slice_bist_fail[0]),
     .scan_en     (scan_en),
@@ -483,7 +493,7 @@ module naturalist_ce (
     .ctl_idle    (slice_idle[1]),
     .ctl_drained (slice_drained[1]),
     .ctl_stalls  (slice_stalls[1]),
-    .bist_start  (slice_bist_start),
+    .bist_start  (column_bist_start[1]),
     .bist_done   (slice_bist_done[1]),
     .bist_fail   (slice_bist_fail[1]),
     .scan_en     (scan_en),
@@ -515,7 +525,7 @@ module naturalist_ce (
     .ctl_idle    (slice_idle[2]),
     .ctl_drained (slice_drained[2]),
     .ctl_stalls  (slice_stalls[2]),
-    .bist_start  (slice_bist_start),
+    .bist_start  (column_bist_start[2]),
     .bist_done   (slice_bist_done[2]),
     .bist_fail   (slice_bist_fail[2]),
     .scan_en     (scan_en),
@@ -547,7 +557,7 @@ module naturalist_ce (
     .ctl_idle    (slice_idle[3]),
     .ctl_drained (slice_drained[3]),
     .ctl_stalls  (slice_stalls[3]),
-    .bist_start  (slice_bist_start),
+    .bist_start  (column_bist_start[3]),
     .bist_done   (slice_bist_done[3]),
     .bist_fail   (slice_bist_fail[3]),
     .scan_en     (scan_en),
@@ -579,7 +589,7 @@ module naturalist_ce (
     .ctl_idle    (slice_idle[4]),
     .ctl_drained (slice_drained[4]),
     .ctl_stalls  (slice_stalls[4]),
-    .bist_start  (slice_bist_start),
+    .bist_start  (column_bist_start[0]),
     .bist_done   (slice_bist_done[4]),
     .bist_fail   (slice_bist_fail[4]),
     .scan_en     (scan_en),
@@ -611,7 +621,7 @@ module naturalist_ce (
     .ctl_idle    (slice_idle[5]),
     .ctl_drained (slice_drained[5]),
     .ctl_stalls  (slice_stalls[5]),
-    .bist_start  (slice_bist_start),
+    .bist_start  (column_bist_start[1]),
     .bist_done   (slice_bist_done[5]),
     .bist_fail   (slice_bist_fail[5]),
     .scan_en     (scan_en),
@@ -643,7 +653,7 @@ module naturalist_ce (
     .ctl_idle    (slice_idle[6]),
     .ctl_drained (slice_drained[6]),
     .ctl_stalls  (slice_stalls[6]),
-    .bist_start  (slice_bist_start),
+    .bist_start  (column_bist_start[2]),
     .bist_done   (slice_bist_done[6]),
     .bist_fail   (slice_bist_fail[6]),
     .scan_en     (scan_en),
@@ -675,7 +685,7 @@ module naturalist_ce (
     .ctl_idle    (slice_idle[7]),
     .ctl_drained (slice_drained[7]),
     .ctl_stalls  (slice_stalls[7]),
-    .bist_start  (slice_bist_start),
+    .bist_start  (column_bist_start[3]),
     .bist_done   (slice_bist_done[7]),
     .bist_fail   (slice_bist_fail[7]),
     .scan_en     (scan_en),

@@ -15,14 +15,18 @@ module ce_mbist_ctl (
 
   logic [7:0]      done;
   logic [3:0]      settle;
+  logic            stopping;
 
   // Hold bist_start until every engine has finished, then take the flags
   // straight from the slice ports, where they stay until the next run. The
   // done flags are ignored for a few cycles after the start, until the
-  // slices have seen it.
+  // slices have seen it. The start travels east a column a cycle, so the
+  // run is reported finished only once its fall has reached column 3, and
+  // no slice then sees ctl_start while its bist_start is still high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_start <= 1'b0;
+      stopping    <= 1'b0;
       finished    <= 1'b0;
       result      <= '0;
       done        <= '0;
@@ -38,8 +42,17 @@ module ce_mbist_ctl (
           settle <= settle + 4'd1;
         end else if (done == 8'hFF) begin
           slice_start <= 1'b0;
-          finished    <= 1'b1;
+          stopping    <= 1'b1;
+          settle      <= 4'd0;
           result      <= slice_fail;
+        end
+      end else if (stopping) begin
+        // Wait out the four column registers
+        if (settle == 4'd4) begin
+          stopping <= 1'b0;
+          finished <= 1'b1;
+        end else begin
+          settle <= settle + 4'd1;
         end
       end
     end

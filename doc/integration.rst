@@ -62,10 +62,13 @@ Pins
 
 The record inputs ``s0_axis_*`` and ``s1_axis_*`` are on the west edge, within
 the height of the spine in the middle of the block. The record output
-``m_axis_*`` is on the east edge at the same height. ``clk``, ``rst_n``, the
-AHB-Lite port with ``hclk``, ``hresetn`` and ``irq``, the TAP and the scan
-pins sit at the southwest corner. No signal pin is on the north edge or on the
-south edge away from that corner. Signal pins use layers up to M7.
+``m_axis_*`` is on the east edge at the same height. ``clk``, the AHB-Lite
+port with ``hclk``, ``hresetn`` and ``irq``, the TAP and the scan pins sit at
+the southwest corner. ``rst_n`` is on the south edge, on M5 in the channel
+between the second and third slices of the south row, since it gates the
+stream handshakes at both the west and the east pins without a clock edge.
+No other signal pin is on the north or south edge. Signal pins use layers up
+to M7.
 
 Each data input is registered next to its pin and each data output comes
 from a register, so the block's part of a port path is a buffer, a short wire

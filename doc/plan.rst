@@ -282,8 +282,11 @@ spine with its port edge. The sizes below are those of the placed top (run
 
 The record input pins are on the west edge within the spine's height,
 alternating between M4 and M6 to fit in it, and the output pins on the east
-edge. The ``clk``, ``hclk``, AHB-Lite, TAP, reset and scan pins sit at the
-southwest corner, beside the chip's DDR PHY. The west margin carries their
+edge. The ``clk``, ``hclk``, AHB-Lite, TAP, ``hresetn``, ``trst_n`` and scan
+pins sit at the southwest corner, beside the chip's DDR PHY. ``rst_n`` enters
+on the south edge in the middle channel. It gates ``s0_axis_tready`` and
+``s1_axis_tready`` at the west pins and ``m_axis_tvalid`` at the east pins
+within 600 ps, which 1 mm of wire from the corner did not allow. The west margin carries their
 nets and the clock trunk up to the spine. The east margin matches it so that
 the slice columns, and with them the H-tree, are symmetric about the middle
 of the spine. Plain channels between slices are 11.1 um, inside the

@@ -35,7 +35,7 @@ SLICE_GRID_Y = 0.270
 PIN_LAYERS = ["M4", "M6"]
 PIN_TRACK = 0.048
 PIN_PITCH_ONE_LAYER = 0.192
-PIN_WIDTH = {"M4": 0.024, "M6": 0.032}
+PIN_WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032}
 PIN_LENGTH = 0.5
 CORNER_PIN_PITCH = 0.384
 CORNER_PIN_START = 3.0
@@ -220,6 +220,8 @@ def place(arguments):
     arguments.tcl.with_name("blockages.tcl").write_text("\n".join(blockages) + "\n")
     print(f"cleared rows over both slice rows from {west:.1f} to {east:.1f} um")
 
+    placed = set()
+
     # Record inputs on the west edge within the spine, input 0 to the north
     margin = 2.0
     middle = (spine_bottom + spine_top) / 2
@@ -229,10 +231,26 @@ def place(arguments):
         ("east", ports_named(block, [r"m_axis_tdata", r"m_axis_tuser", r"m_axis_tvalid", r"m_axis_tlast", r"m_axis_tready"]), spine_bottom + margin, spine_top - margin),
     ]
 
+    # Core reset on the south edge in the middle channel
+    # rst_n gates s0_axis_tready and s1_axis_tready at the west pins and
+    # m_axis_tvalid at the east pins without a clock edge, within 600 ps.
+    # From the southwest corner the east gate was 1 mm away and took
+    # 794 ps after repair (run naturalist_ce_place_4); from the middle each
+    # gate is about 470 um away.
+    middle_channel = (plan["slices"][str(SOUTH_ROW[1])][0] + slice_width + plan["slices"][str(SOUTH_ROW[2])][0]) / 2
+    reset_x = round(snap_down(middle_channel, PIN_TRACK), 3)
+    for term in ports_named(block, [r"rst_n"]):
+        commands.append(
+            f"place_pin -pin_name {{{term.getName()}}} -layer M5 -location {{{reset_x:.3f} 0.000}}"
+            f" -pin_size {{{PIN_WIDTH['M5']} {PIN_LENGTH}}} -force_to_die_boundary"
+        )
+        placed.add(term.getName())
+    print(f"placed rst_n on the south edge at {reset_x:.3f} um")
+
     # Clock, resets, TAP, scan and AHB-Lite at the southwest corner, clk lowest
     corner = ports_named(
         block,
-        [r"clk", r"rst_n", r"tck", r"trst_n", r"tms", r"tdi", r"tdo", r"tdo_en", r"scan_mode", r"scan_en",
+        [r"clk", r"tck", r"trst_n", r"tms", r"tdi", r"tdo", r"tdo_en", r"scan_mode", r"scan_en",
          r"scan_in", r"scan_out", r"hclk", r"hresetn", r"hsel", r"hwrite", r"hready", r"htrans", r"hsize",
          r"hburst", r"hprot", r"haddr", r"hwdata", r"hrdata", r"hreadyout", r"hresp", r"irq"],
     )
@@ -241,7 +259,6 @@ def place(arguments):
         sys.exit("corner pins reach the spine")
     groups.append(("west", corner, CORNER_PIN_START, corner_top))
 
-    placed = set()
     for edge, terms, low, high in groups:
         positions = spread(len(terms), low, high)
         x = 0.0 if edge == "west" else width

@@ -74,7 +74,7 @@ export GPL_TIMING_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 100}
 
 # Connect the supplies of the buffers that placement and repair added
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/naturalist_ce/post_detail_place.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

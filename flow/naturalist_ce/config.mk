@@ -73,7 +73,9 @@ export GPL_TIMING_DRIVEN = 0
 # nearest row, up to half a slice's height away in the spine
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 100}
 
-# Connect the supplies of the buffers that placement and repair added
+# Connect the supplies of the buffers that placement and repair added, and
+# repair setup on placement parasitics, which the stock flow leaves to the
+# clock tree stage
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/naturalist_ce/post_detail_place.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -16,4 +16,6 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``naturalist_ce_place_1``  synthesis  not placed  not placed  not run    not run   not run  about 8,000 um2
 ``naturalist_ce_place_2``  placed     -599.9 ps   -132.9 ns   -169.0 ps  not run   not run  10,902 um2
 ``naturalist_ce_place_3``  placed     -749.6 ps   -52.2 ns    -1.9 ps    not run   not run  not read
+``naturalist_ce_place_4``  placed     -432.1 ps   -206.1 ns   -2.1 ps    not run   not run  11,558 um2
+``naturalist_ce_place_4``  repaired   -193.7 ps   -0.27 ns    -2.1 ps    not run   not run  11,558 um2
 =========================  =========  ==========  ==========  =========  ========  =======  ===============

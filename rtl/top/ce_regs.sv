@@ -407,14 +407,16 @@ module ce_regs (
         default: begin
         end
       endcase
+      // Take the address of every transfer, so that its enable does not wait
+      // for the address decode of the error check (run naturalist_ce_place_5)
       if (transfer && response != RESPONSE_ERROR_FIRST && !read_wait) begin
+        data_address <= haddr[11:2];
         if (transfer_error) begin
           response <= RESPONSE_ERROR_FIRST;
           ready    <= 1'b0;
           hresp    <= 1'b1;
         end else begin
-          data_write   <= hwrite;
-          data_address <= haddr[11:2];
+          data_write <= hwrite;
           if (!hwrite) begin
             read_wait <= 1'b1;
             ready     <= 1'b0;

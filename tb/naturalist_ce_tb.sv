@@ -1828,16 +1828,22 @@ module naturalist_ce_tb;
   // ------------------------------------------------------------------
 
   // Check a finished BIST run on both ports
+  // With +fault_macro=N the memory model makes macro N faulty, and every
+  // run must report that macro alone.
   task automatic check_bist_pass_body(input logic [67:0] result, input string what);
     logic [31:0] value;
+    logic [63:0] expected;
+    int fault_macro;
     bit matched;
-    if (result[63:0] !== 64'd0) fail($sformatf("%s: MBIST_RES fail bits %h with good memories", what, result[63:0]));
+    expected = 64'd0;
+    if ($value$plusargs("fault_macro=%d", fault_macro)) expected[fault_macro] = 1'b1;
+    if (result[63:0] !== expected) fail($sformatf("%s: MBIST_RES fail bits %h, expected %h", what, result[63:0], expected));
     if (result[64] !== 1'b1 || result[65] !== 1'b0 || result[66] !== 1'b0 || result[67] !== 1'b0)
       fail($sformatf("%s: MBIST_RES done %b busy %b refused %b aborted %b", what, result[64], result[65], result[66], result[67]));
     wait_status(32'h0000_0030, 32'h0000_0020, 200, {what, ": bist_done"}, matched);
     hclk_wait(48);
-    ahb_expect(ADDR_BIST_FAIL0, '1, 32'h0, {what, ": BIST_FAIL0"});
-    ahb_expect(ADDR_BIST_FAIL1, '1, 32'h0, {what, ": BIST_FAIL1"});
+    ahb_expect(ADDR_BIST_FAIL0, '1, expected[31:0], {what, ": BIST_FAIL0"});
+    ahb_expect(ADDR_BIST_FAIL1, '1, expected[63:32], {what, ": BIST_FAIL1"});
   endtask
 
   event bist_check_go;

@@ -10,6 +10,29 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [256];
+  bit           faulty;
+
+  // Pick the faulty macro
+  // With +fault_macro=N, macro k of bank b of slice s with fail bit
+  // N = 8*s + 2*b + k reads bit 0 of an all-ones word as 0. Only the March
+  // test's all-ones words meet this pattern-sensitive fault; records do not.
+  initial begin : pick_fault
+    int    bit_number;
+    string here;
+    string wanted;
+    faulty = 0;
+    if ($value$plusargs("fault_macro=%d", bit_number)) begin
+      here = $sformatf("%m");
+      wanted = $sformatf("u_slice_%0d.gen_bank[%0d].u_bank.%s.u_ram.pick_fault", bit_number / 8, (bit_number % 8) / 2,
+                         bit_number % 2 == 0 ? "u_key" : "u_meta");
+      if (here.len() >= wanted.len()) begin
+        faulty = here.substr(here.len() - wanted.len(), here.len() - 1) == wanted;
+      end
+      if (faulty) begin
+        $display("fakeram_256x128: %s reads bit 0 of an all-ones word as 0", here);
+      end
+    end
+  end
 
   // Read the old word and store the new one on the same edge
   always_ff @(posedge clk) begin
@@ -17,7 +40,7 @@ module fakeram_256x128 (
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= (faulty && mem[addr_in] == '1) ? {mem[addr_in][127:1], 1'b0} : mem[addr_in];
     end
   end
 

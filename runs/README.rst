@@ -18,4 +18,6 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``naturalist_ce_place_3``  placed     -749.6 ps   -52.2 ns    -1.9 ps    not run   not run  not read
 ``naturalist_ce_place_4``  placed     -432.1 ps   -206.1 ns   -2.1 ps    not run   not run  11,558 um2
 ``naturalist_ce_place_4``  repaired   -193.7 ps   -0.27 ns    -2.1 ps    not run   not run  11,558 um2
+``naturalist_ce_place_5``  repaired   -62.2 ps    -0.84 ns    -2.0 ps    not run   not run  not read
+``naturalist_ce_place_5``  repaired   -5.0 ps     -77.5 ps    -2.1 ps    not run   not run  11,603 um2
 =========================  =========  ==========  ==========  =========  ========  =======  ===============

@@ -68,3 +68,31 @@ at gaps in the benches, and better tests for them are still to be written:
 ``ce_probe.sv:248`` (the reset of ``p3_valid`` held inactive, slice level) and
 ``ce_probe.sv:165`` (a walk issued to bank 3 of slice 3 while its write slot
 is due, control draw at the top).
+
+After the top placement changes
+-------------------------------
+
+The BIST column registers, the AHB read wait state, the taken-beat
+registers and the freed address register (runs ``naturalist_ce_place_4``
+and ``naturalist_ce_place_5``) moved the top's draw again. At commit 1dede27
+the top caught 25 of 30 on the default draw, under the 85% bar, with these
+survivors:
+
+===========================================  ===========================================================
+Survivor                                     Why no run detects it
+===========================================  ===========================================================
+3, slice 1 ingress ``empty`` stuck at 1      as in the first draw
+8, a ``ce_mbist`` fail flag set to 0         the memories never fail, so no flag is ever set
+11, probe ``run`` ignores clear and drain    as survivor 12 of the first draw
+13, key macro chip enable stuck at 1         as in the first draw
+16, snapshot request left high after done    as in the first draw
+===========================================  ===========================================================
+
+For survivor 8 the bench's memory model now takes ``+fault_macro=N`` and makes
+macro N read bit 0 of an all-ones word as 0, a fault that only March test
+words meet. The project's own ``test=bist,fault_macro=45`` run of ``make
+top-runs`` expects macro 45 alone in MBIST_RES, BIST_FAIL0 and BIST_FAIL1.
+Built against a copy of ``ce_mbist.sv`` with the fail flag set to 0 it fails
+at the first BIST run, and it passes on the design. Sign-off simulates the
+kit's memory model instead of the bench's, so that run cannot join the
+sign-off bench, and the top's score stands in ``signoff/pending``.

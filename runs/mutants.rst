@@ -64,10 +64,48 @@ The issue-path change in the slice and the output, merge and reset changes
 at the top (``runs/rtl_timing_1.rst``) moved the draw. On the default draw the
 top now catches 27 of 30 and 16 of 20, and the slice 28 of 30 and 18 of 20,
 so both levels pass and the pending row was removed. Two new survivors point
-at gaps in the benches, and better tests for them are still to be written:
+at gaps in the benches, and the tests below were written for them:
 ``ce_probe.sv:248`` (the reset of ``p3_valid`` held inactive, slice level) and
 ``ce_probe.sv:165`` (a walk issued to bank 3 of slice 3 while its write slot
 is due, control draw at the top).
+
+The lost reset of ``p3_valid`` shows only in a reset of one cycle, because
+from the second reset cycle on ``p2_valid`` is low and clears it. The
+specification gives the slice's own reset no minimum length, so the slice
+bench's ``reset`` run now resets the slice for one cycle at each of 24 points
+in the life of a key that walks four full lines. With the mutant the probe
+that was in P2 acts after the reset and leaves as an unresolved beat outside
+any job. The held bank matters only when a walk on its fourth line waits for
+egress room and the room comes back while the bank's slot holds a write and
+the bank's next probe is in P3, since a walk is never held by its bank in its
+first cycle at the head of the walk queue. The slice bench's ``collide`` run
+now fills the collector and the egress queue with walking keys while the
+collector takes none, sends one more such key followed by keys for free lines
+of the same bank, and lets the collector take beats again 6 to 17 cycles
+after that key, in 48 rounds over the four banks. The top bench's ``collide``
+run does the same in bank 3 of slice 3, holding ``m_axis_tready`` low and
+raising it 12 to 21 cycles after the key in 10 rounds.
+With the mutant the posted write is overwritten and the job's check finds
+keys that never left.
+
+Neither test was run through ``signoff run``. Each mutant was written by hand
+into a copy of ``ce_probe.sv`` under ``build/``, and the bench was built
+against it and run without the RTL assertions, as the check runs it:
+
+==========================================  ==============  =========================================
+Mutant in the copy                          Run             Result
+==========================================  ==============  =========================================
+``p3_valid`` not reset                      slice reset     4 beats after one-cycle resets, fails
+``bank_blocked`` ignored for bank 3         slice collide   2 keys lost, fails
+the same for bank 0, 1 or 2                 slice collide   fails
+the same in slice 3 only                    top collide     2 keys lost (rule 1), fails
+none                                        slice, 8 runs   pass
+none                                        top, 12 runs    pass
+==========================================  ==============  =========================================
+
+The slice bench also seeds its idle-bus noise in its initial block now.
+Verilator drops the initial value of a variable that only a function's inout
+argument reads, so the idle buses had carried zeros.
 
 After the top placement changes
 -------------------------------

@@ -1459,6 +1459,67 @@ module naturalist_ce_tb;
     end
   endtask
 
+  // Walks of slice 3 that wait for egress room
+  localparam int HELD_ROUNDS = 10;
+  localparam int HELD_FILL = 15;
+  localparam int HELD_RECORDS = 28;
+  localparam int HELD_LAST_WALK = 16;
+  localparam int HELD_FIRST_OFFSET = 12;
+  localparam logic [31:0] HELD_SEED = 32'h2545_F491;
+
+  // Make a key whose home bucket under the seed is the given one
+  function automatic logic [127:0] key_for_bucket(logic [12:0] bucket, logic [31:0] seed);
+    logic [31:0] odd;
+    logic [31:0] inverse;
+    logic [127:0] key;
+
+    // Invert the seed modulo 2^32 by Newton's iteration, which doubles the correct low bits each step
+    odd = seed | 32'd1;
+    inverse = odd;
+    for (int i = 0; i < 5; i++) inverse = inverse * (32'd2 - odd * inverse);
+
+    // Choose three words at random and the fourth to give the folded value
+    key = {random32(), random32(), random32(), 32'd0};
+    key[31:0] = ({bucket, 19'(random32())} * inverse) ^ key[63:32] ^ key[95:64] ^ key[127:96];
+    return key;
+  endfunction
+
+  // Append one record to input 0
+  function automatic void held_beat(logic [12:0] bucket, logic [7:0] kind, int gap, bit last);
+    logic [255:0] record;
+    record = {random32(), 32'(beat_count[0]), kind, 56'd1, key_for_bucket(bucket, HELD_SEED)};
+    beat_count[0] = beat_count[0] + 1;
+    stimulus0[beat_count[0]] = {3'd0, last, 12'(gap), record};
+  endfunction
+
+  // Each round fills the four lines from one home in bank 3 of slice 3 and
+  // sends eleven keys that walk past them, as many unresolved beats as the
+  // collector's path from slice 3 and the slice's egress queue hold while
+  // the output is held. After a pause it sends one more such key and then
+  // keys for free lines of the same bank, so that the key's last walk waits
+  // for egress room while their writes are posted. The count of eleven
+  // follows the depth of the collector and must change with it.
+  function automatic void held_job_make();
+    for (int i = 0; i <= STIMULUS_DEPTH; i++) begin
+      stimulus0[i] = '0;
+      stimulus1[i] = '0;
+    end
+    beat_count[0] = 0;
+    beat_count[1] = 0;
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      logic [12:0] home;
+      home = {3'd3, 2'd3, 8'(16 * round)};
+      for (int k = 0; k < HELD_FILL; k++) held_beat(home, 8'h01, (k == 0 && round > 0) ? 150 : 0, 0);
+      held_beat(home, 8'h01, 100, 0);
+      for (int k = 0; k < 12; k++) held_beat(home + 13'(4 + k), 8'h02, 0, round == HELD_ROUNDS - 1 && k == 11);
+    end
+    stimulus0[0] = 272'(beat_count[0]);
+    model_seed = HELD_SEED;
+    model_enables = 2'b01;
+    job_name = "collide_held";
+    drivers_rewind();
+  endfunction
+
   task automatic test_collide();
     logic [31:0] value;
     longint span;
@@ -1503,6 +1564,35 @@ module naturalist_ce_tb;
     job_wait_output(20000, "collide_full");
     check_output_rules("collide_full", 1);
     job_check_registers("collide_full", 0, 0);
+    job_close();
+
+    // Hold the output, and in each round release it one cycle later after
+    // the last walking key, so that egress room comes back in some round
+    // while a write is posted in the walk's bank
+    held_job_make();
+    job_program();
+    ready_mode = READY_LOW;
+    job_start();
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      int waited;
+      waited = 0;
+      while (accepted_total < round * HELD_RECORDS + HELD_LAST_WALK && waited < 3000) begin
+        @(posedge clk);
+        waited = waited + 1;
+      end
+      if (accepted_total < round * HELD_RECORDS + HELD_LAST_WALK)
+        fail($sformatf("collide_held: round %0d never delivered its last walking key", round));
+      clk_wait(HELD_FIRST_OFFSET + round);
+      note($sformatf("collide_held: round %0d, output released %0d cycles after the last walking key", round,
+                     HELD_FIRST_OFFSET + round));
+      ready_mode = READY_HIGH;
+      clk_wait(60);
+      ready_mode = READY_LOW;
+    end
+    ready_mode = READY_HIGH;
+    job_wait_output(40000, "collide_held");
+    check_output_rules("collide_held", 0);
+    job_check_registers("collide_held", 0, 0);
     job_close();
   endtask
 

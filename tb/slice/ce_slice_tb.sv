@@ -43,7 +43,8 @@ module ce_slice_tb;
     EGRESS_AT_ONCE,
     EGRESS_HALF,
     EGRESS_BURSTS,
-    EGRESS_LATE
+    EGRESS_LATE,
+    EGRESS_HELD
   } egress_t;
 
   // Slice ports
@@ -186,6 +187,7 @@ module ce_slice_tb;
 
   // Reset tracking
   int reset_low = 0;
+  int reset_length = 0;
   int since_reset = 0;
   logic reset_seen = 1'b0;
 
@@ -261,7 +263,7 @@ module ce_slice_tb;
   logic bus_done [2] = '{1'b0, 1'b0};
   logic loaded = 1'b0;
   int barrier_wait = 0;
-  logic [63:0] sender_random = 64'hD1B5_4A32_D192_ED03;
+  logic [63:0] sender_random;
 
   // Forget the model of the job
   task automatic clear_model();
@@ -407,6 +409,7 @@ module ce_slice_tb;
       EGRESS_AT_ONCE: return 1'b1;
       EGRESS_HALF: return value[0];
       EGRESS_LATE: return value[2:0] == 3'd0;
+      EGRESS_HELD: return 1'b0;
       default: begin
         if (hold_left > 0) begin
           hold_left--;
@@ -500,6 +503,7 @@ module ce_slice_tb;
     // Track the reset
     if (!rst_n) begin
       reset_low++;
+      reset_length = reset_low;
       since_reset = 0;
     end else begin
       reset_low = 0;
@@ -563,7 +567,9 @@ module ce_slice_tb;
           fail("ctl_cleared high in a reset that cut the clear short");
         end
       end
-    end else if (reset_seen) begin
+    end else if (reset_seen && !(reset_length == 1 && since_reset == 1)) begin
+      // The outputs in the cycle after a one-cycle reset are not judged,
+      // because the slice registered them before its reset arrived.
 
       // Hold the state that a reset leaves until the next job
       if (phase == PHASE_NONE) begin
@@ -1047,6 +1053,86 @@ module ce_slice_tb;
     return int'(value[31:0] % 32'(bound));
   endfunction
 
+  // Vectors made by the bench
+  logic [63:0] vector_random;
+  int vector_count = 0;
+
+  task automatic add_record(input int job, input int bus, input int gap, input logic [9:0] index, input record_t data);
+    vectors[vector_count] = {KIND_RECORD, 4'(job), 8'(gap), 4'(bus), 2'b00, index, data};
+    vector_count++;
+  endtask
+
+  task automatic add_end(input int job, input int bus);
+    vectors[vector_count] = {KIND_END, 4'(job), 8'd0, 4'(bus), 268'd0};
+    vector_count++;
+  endtask
+
+  task automatic add_stop();
+    vectors[vector_count] = {KIND_STOP, 284'd0};
+    vector_count = 0;
+  endtask
+
+  task automatic add_barrier(input int job, input int gap);
+    for (int bus = 0; bus < 2; bus++) begin
+      vectors[vector_count] = {KIND_BARRIER, 4'(job), 8'(gap), 4'(bus), 268'd0};
+      vector_count++;
+    end
+  endtask
+
+  function automatic key_t random_key();
+    return {step_random(vector_random), step_random(vector_random)};
+  endfunction
+
+  // Rounds of the held-egress job, each in the next bank
+  localparam int HELD_ROUNDS = 48;
+  localparam int HELD_RECORDS = 25;
+  localparam int HELD_LAST_WALK = 13;
+
+  // A round fills the four lines from one home and sends eight keys that
+  // walk past them, as many unresolved beats as the collector and the
+  // egress queue hold while the collector takes none. After a pause it
+  // sends one more such key and then keys for free lines of the same bank,
+  // so that the key's last walk waits for egress room while their writes
+  // are posted.
+  task automatic make_held_job(input int job);
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      logic [1:0] bank;
+      logic [7:0] home;
+      bank = 2'(round % 4);
+      home = 8'(20 * (round / 4));
+
+      // Fill the lines and the collector
+      for (int k = 0; k < 12; k++) begin
+        add_record(job, 0, 0, {bank, home}, {64'(k), 8'h01, 56'd1, random_key()});
+      end
+
+      // Send the last walking key, then the writes
+      add_record(job, 1, 80, {bank, home}, {64'd12, 8'h01, 56'd1, random_key()});
+      for (int k = 0; k < 12; k++) begin
+        add_record(job, 1, 0, {bank, home + 8'd8 + 8'(k)}, {64'(k), 8'h02, 56'd1, random_key()});
+      end
+
+      // Wait for the round to finish
+      add_barrier(job, 60);
+    end
+    add_end(job, 0);
+    add_end(job, 1);
+    add_stop();
+  endtask
+
+  // Fill the four lines from one home, then send one more key to that home
+  // after a pause, so that it walks all four lines and leaves unresolved
+  task automatic make_walk_job(input int job, input int bank, input logic ends);
+    for (int k = 0; k < 5; k++) begin
+      add_record(job, 0, k == 4 ? 60 : 0, {2'(bank), 8'h40}, {64'(k), 8'h01, 56'd1, random_key()});
+    end
+    if (ends) begin
+      add_end(job, 0);
+      add_end(job, 1);
+    end
+    add_stop();
+  endtask
+
   // Tests
   task automatic test_workload();
     int first;
@@ -1063,6 +1149,35 @@ module ce_slice_tb;
   task automatic test_collide();
     run_job(0, EGRESS_HALF, EGRESS_LATE, below(8));
     run_job(1, EGRESS_BURSTS, EGRESS_BURSTS, 0);
+
+    // Let egress room come back in a different cycle of each round, so that
+    // in some round it comes while a walk on its last line waits and a
+    // write is posted in the walk's bank
+    make_held_job(2);
+    start_job(2, EGRESS_HELD);
+    ingest_go <= 1'b1;
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      int offset;
+      int waited;
+      offset = 6 + round / 4;
+      waited = 0;
+      while (status_sent < round * HELD_RECORDS + HELD_LAST_WALK && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (status_sent < round * HELD_RECORDS + HELD_LAST_WALK) begin
+        fail($sformatf("round %0d of the held-egress job never sent its last walking key", round));
+      end
+      cycles(offset);
+      $display("cycle %0d: round %0d, collector takes beats again %0d cycles after the last walking key", cycle, round,
+               offset);
+      egress_mode <= EGRESS_AT_ONCE;
+      cycles(40);
+      egress_mode <= EGRESS_HELD;
+    end
+    egress_mode <= EGRESS_AT_ONCE;
+    wait_for("the last end marker", 2000, status_ingest_done);
+    drain_job(EGRESS_AT_ONCE, 0);
   endtask
 
   task automatic test_window();
@@ -1146,6 +1261,30 @@ module ce_slice_tb;
     cycles(900);
     reset_slice(40);
     run_job(4, EGRESS_HALF, EGRESS_BURSTS, 3);
+
+    // Reset for one cycle at each point of a walking probe's life, and
+    // expect nothing of it after the reset
+    for (int offset = 0; offset < 24; offset++) begin
+      int waited;
+      make_walk_job(5, offset % 4, 1'b0);
+      start_job(5, EGRESS_AT_ONCE);
+      ingest_go <= 1'b1;
+      waited = 0;
+      while (status_sent < 5 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (status_sent < 5) begin
+        fail("the walking key was never sent");
+      end
+      cycles(offset);
+      reset_slice(1);
+      cycles(40);
+    end
+
+    // Run a whole job after the last one-cycle reset
+    make_walk_job(6, 2, 1'b1);
+    run_job(6, EGRESS_HALF, EGRESS_AT_ONCE, 0);
   endtask
 
   initial begin
@@ -1157,6 +1296,12 @@ module ce_slice_tb;
       sequencer_random = sequencer_random ^ (seed * 64'h9E37_79B9_7F4A_7C15);
       collector_random = collector_random ^ (seed * 64'hBF58_476D_1CE4_E5B9);
     end
+
+    // Seed these generators here, because Verilator drops the initial value
+    // of a variable that only a function's inout argument reads
+    sender_random = 64'hD1B5_4A32_D192_ED03 ^ (seed * 64'hD6E8_FEB8_6659_FD93);
+    vector_random = 64'h6A09_E667_F3BC_C908 ^ (seed * 64'h94D0_49BB_1331_11EB);
+
     for (int i = 0; i < VECTOR_DEPTH; i++) begin
       vectors[i] = {KIND_STOP, 284'd0};
     end

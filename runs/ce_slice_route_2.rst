@@ -116,8 +116,14 @@ every other check      pass, or not applicable (antenna, levels, goals, faults)
 
 The pending list now gives this run's figures, with rows for the
 capacitance pins and the register skew, and the hold-buffer row is gone.
-A second run with ``--record`` writes this run's figures to
-``runs/signoff.csv``.
+A second run, ``signoff run signoff/ce_slice.toml -j 6 --record``, wrote
+this layout's figures to ``runs/signoff.csv``. It read the pending list
+before the capacitance row was added, so it gave the same items, with
+record not applicable::
+
+    SIGNOFF FAIL ce_slice (not signed off): 24 passed; failed: electrical; open: slack, clocks
+
+No run has yet read the pending list as it now stands.
 
 The hold buffers met their limit, but HB1 and HB2 are weak drivers, and
 the scan links behind them broke the slew limit. Setup, hold, skew and the

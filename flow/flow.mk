@@ -113,14 +113,15 @@ $(SLICE_WORK)/routed.odb: $(SLICE_RESULTS)/5_1_grt.odb
 slice-route: $(SLICE_WORK)/routed.odb
 
 # Repair what routing left, on the routed database
-$(SLICE_WORK)/eco.odb: $(SLICE_WORK)/routed.odb flow/ce_slice/eco.tcl $(SLICE_ROUTE_INPUTS)
+$(SLICE_WORK)/eco.odb: $(SLICE_WORK)/routed.odb flow/common/eco.tcl flow/ce_slice/eco_pre.tcl $(SLICE_ROUTE_INPUTS)
 	$(SLICE_ORFS) vars
 	rm -f $(SLICE_WORK)/routed.spef
 	ECO_STEP=extract ECO_VARS=$(SLICE_VARS).tcl ECO_IN=$(SLICE_WORK)/routed.odb ECO_SPEF=$(SLICE_WORK)/routed.spef \
-	  openroad -exit -no_init -threads $(SLICE_THREADS) flow/ce_slice/eco.tcl 2>&1 | tee $(SLICE_WORK)/eco_extract.log
+	  openroad -exit -no_init -threads $(SLICE_THREADS) flow/common/eco.tcl 2>&1 | tee $(SLICE_WORK)/eco_extract.log
 	test -f $(SLICE_WORK)/routed.spef
 	ECO_VARS=$(SLICE_VARS).tcl ECO_IN=$(SLICE_WORK)/routed.odb ECO_SPEF=$(SLICE_WORK)/routed.spef ECO_OUT=$@ \
-	  openroad -exit -no_init -threads $(SLICE_THREADS) flow/ce_slice/eco.tcl 2>&1 | tee $(SLICE_WORK)/eco.log
+	  ECO_PRE_TCL=flow/ce_slice/eco_pre.tcl \
+	  openroad -exit -no_init -threads $(SLICE_THREADS) flow/common/eco.tcl 2>&1 | tee $(SLICE_WORK)/eco.log
 	test -f $@
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 	cp $(SLICE_WORK)/routed.sdc $(SLICE_RESULTS)/5_route.sdc

@@ -136,8 +136,25 @@ $(TOP_WORK)/routed.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: $(TOP_WORK)/routed.odb
 
+# Repair what routing left, on the routed database: the grid's stacked
+# vias, the router's last markers, bare output ports, slew, setup and hold
+$(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb flow/common/eco.tcl flow/naturalist_ce/eco_pre.tcl flow/naturalist_ce/eco_post.tcl $(TOP_ROUTE_INPUTS)
+	$(TOP_ORFS) vars
+	rm -f $(TOP_WORK)/routed.spef
+	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef \
+	  openroad -exit -no_init -threads $(TOP_THREADS) flow/common/eco.tcl 2>&1 | tee $(TOP_WORK)/eco_extract.log
+	test -f $(TOP_WORK)/routed.spef
+	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef ECO_OUT=$@ \
+	  ECO_PRE_TCL=flow/naturalist_ce/eco_pre.tcl ECO_POST_TCL=flow/naturalist_ce/eco_post.tcl \
+	  openroad -exit -no_init -threads $(TOP_THREADS) flow/common/eco.tcl 2>&1 | tee $(TOP_WORK)/eco.log
+	test -f $@
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+.PHONY: top-eco
+top-eco: $(TOP_WORK)/eco.odb
+
 # Metal fill, the final database and its GDS
-$(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/routed.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/eco.odb
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_ORFS) do-gds
 

@@ -111,8 +111,9 @@ with the routed slice's views: one with every check but drc (``-j 6
 --record``, 44 minutes) and one with drc alone (``-j 4``), each with its own
 output folder. The first ended ``SIGNOFF FAIL``: 19 checks passed, eight
 failed, ``levels`` is open because the slice's own run is open, and drc was
-left to the second run, which spent 80 minutes before its first window and
-had not ended when this record was written.
+left to the second run. That run was stopped when its session ended, and a
+third, ``--only drc -j 10`` in a later session, took 49 minutes (2,934 s
+for the check): ``FAIL``, 3 of 6 items passed.
 
 =============  =======  =========================================================
 Check          Result   Figure
@@ -138,10 +139,28 @@ ir             FAIL     5.93% on VDD at u_slice_7, 5.18% on VSS at u_slice_4,
 routing, lvs   FAIL     the router's seven markers, one of them a short
 macros         FAIL     the slice LEF differs from the early abstract in its
                         obstructions' height
+drc            FAIL     766 of the die's 3,828 windows: M4.S.2 2 markers (the
+                        router's M4 end-of-line conflict at (5.94, 192.78) um),
+                        M6.W.2 529 and M7.W.2 1,252 (the grid's stacked vias);
+                        GDS against the database clean
 sdc            FAIL     scan_in's budget was 0.4 ns against hclk, which asks for
                         0.8 ns; with the SDC mended, sdc alone passes 40 of
                         40 (``--only sdc``, 26 minutes)
 =============  =======  =========================================================
+
+The drc markers beyond the router's own are the power grid's. pdngen sized
+the M6 and M7 pads of its stacked vias to the whole crossing of the straps
+they join, and the deck allows 0.64 um across each layer's preferred
+direction: the M5 to M8 stack in the spine (``VIA56_14_1_114_114``,
+``via6_7_120_1600_14_1_114_114``) has M6 pads 1.536 by 0.046 um, 12.5 um
+apart along the M8 straps and 10.8 um along the M5 ones, and the slices' M6
+to M9 stacks (``via6_7_1600_288_3_12_114_114``,
+``via6_7_1002_288_3_7_114_114``) have M7 pads 1.542 and 0.972 um wide::
+
+    fail rule/M6.W.2: 529 of 'Max. vertical width of M6 : 640nm' at (3.78, 191.97) in naturalist_ce, ...
+    fail rule/M7.W.2: 1252 of 'Max. horizontal width of M7 : 640nm' at (152.69, 177.69) in naturalist_ce, ...
+    note: the deck ran on 766 of the die's 3828 windows; --seed draws others
+    note: 258834 markers lie in 16 rules that stock blocks break too, and are not judged
 
 The electrical slews come from the floorplan: the register port's and the
 TAP's output pins stand on the west edge at 5 to 46 um, their output

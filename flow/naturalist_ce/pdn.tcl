@@ -21,11 +21,15 @@ add_pdn_connect -grid top -layers {M2 M5}
 
 # Space the cuts of the stacked vias, because pdngen's default arrays break
 # the via spacing rules of V6 and above.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114}
+# At most four rows of cuts: the whole crossing's array gave M6 pads 1.5 um
+# tall, over the deck's 0.64 um width limit (M6.W.2); the top's ECO
+# narrows the routed layout's vias the same way.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices
 # Each slice has its supply pins on M6 straps, which run east to west like
 # M8, so they join the M9 straps above them through stacked vias.
 define_pdn_grid -name slice -macro -cells ce_slice -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114}
+# At most four columns of cuts, for the same limit on M7 (M7.W.2).
+add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4

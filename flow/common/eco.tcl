@@ -1,6 +1,8 @@
-# Slice ECO on the routed layout
+# ECO on a routed layout, for the slice and the top
 # Run under openroad with ECO_VARS (the flow's vars.tcl), ECO_IN, ECO_SPEF
 # and ECO_OUT from the project's root, first with ECO_STEP=extract.
+# ECO_PRE_TCL names the level's own edits, made after the slew repair, and
+# ECO_POST_TCL its own repair after the common one.
 
 # Read both corners and the routed layout
 source $::env(ECO_VARS)
@@ -114,6 +116,20 @@ proc cells_to_reroute {} {
     return $cells
 }
 
+# List the nets that changed pins without any of their cells moving
+# A tree net that loses a chain repeater or a register, and the net that a
+# removed buffer leaves behind, keep wires that no longer fit their pins.
+proc live_extra_nets {} {
+    set nets {}
+    foreach name $::extra_nets {
+        set net [$::block findNet $name]
+        if {$net ne "NULL"} {
+            dict set nets $name $net
+        }
+    }
+    return $nets
+}
+
 # List the signal nets on some cells
 proc signal_nets {cells} {
     set nets {}
@@ -131,9 +147,10 @@ proc signal_nets {cells} {
 # Give the nets to be rerouted estimated wires
 # The other nets keep their extracted parasitics, so a net that a repair
 # creates or reconnects would otherwise time without any wire.
+set ::extra_nets {}
 proc estimate_changed_nets {} {
     est::set_parasitics_src placement
-    set nets [signal_nets [cells_to_reroute]]
+    set nets [dict merge [signal_nets [cells_to_reroute]] [live_extra_nets]]
     foreach name [dict keys $nets] {
         est::estimate_parasitic_net [get_nets $name]
     }
@@ -156,6 +173,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 estimate_changed_nets
+
+# The level's own edits, after the slew repair
+# repair_design readies the wire estimator: before it, est::estimate_parasitic_net
+# stops with a segmentation fault, and a global estimate_parasitics ahead of
+# it makes it stop with EST-0104.
+# They may change cells and nets; a net whose pins change without any of
+# its cells moving goes on ::extra_nets to be routed again.
+if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
+    source $::env(ECO_PRE_TCL)
+}
+
 set violations [electrical_violations design]
 
 # Split long routed nets with a repeater
@@ -219,6 +247,11 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -s
 estimate_changed_nets
 repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 estimate_changed_nets
+# The level's own repair after the common one
+if {[info exists ::env(ECO_POST_TCL)] && $::env(ECO_POST_TCL) ne ""} {
+    source $::env(ECO_POST_TCL)
+    estimate_changed_nets
+}
 foreach corner {slow fast} {
     puts [format "eco: repaired %s setup WNS %.1f ps, hold WNS %.1f ps (estimated wires on changed nets)" $corner [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
@@ -241,7 +274,7 @@ foreach inst $locked {
 # Reroute the nets on the cells that changed
 set changed [cells_to_reroute]
 puts "eco: [llength $changed] cells added, resized or moved"
-set nets [signal_nets $changed]
+set nets [dict merge [signal_nets $changed] [live_extra_nets]]
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

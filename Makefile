@@ -10,6 +10,14 @@ MUTANT_THREADS ?= $(shell nproc)
 
 all: test
 
+# Content stamps of the flow stages' source inputs (scripts/stamp.sh): a
+# stage depends on its stamp, not on the files' dates
+STAMPS := build/stamps
+.PHONY: FORCE
+FORCE:
+$(STAMPS)/%.sum: FORCE
+	@scripts/stamp.sh $@ $(STAMP_INPUTS_$*)
+
 -include flow/flow.mk
 -include flow/top.mk
 -include tb/tb.mk

@@ -88,7 +88,8 @@ ci-flow:
 
 # Clock tree, from the placed database
 SLICE_CTS_INPUTS := flow/ce_slice/config.mk flow/ce_slice/stage_setup.tcl flow/ce_slice/pre_cts.tcl flow/ce_slice/post_cts.tcl constraints/ce_slice/ce_slice.sdc
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_INPUTS)
+STAMP_INPUTS_slice_cts = $(SLICE_CTS_INPUTS)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(STAMPS)/slice_cts.sum
 	$(SLICE_ORFS) clean_cts
 	$(SLICE_ORFS) do-cts
 
@@ -97,7 +98,8 @@ slice-cts: $(SLICE_RESULTS)/4_cts.odb
 
 # Global route, with timing repair on its parasitics
 SLICE_ROUTE_INPUTS := flow/ce_slice/config.mk flow/ce_slice/stage_setup.tcl constraints/ce_slice/ce_slice.sdc
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_INPUTS)
+STAMP_INPUTS_slice_route = $(SLICE_ROUTE_INPUTS)
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(STAMPS)/slice_route.sum
 	$(SLICE_ORFS) do-5_1_grt
 
 .PHONY: slice-grt
@@ -113,7 +115,8 @@ $(SLICE_WORK)/routed.odb: $(SLICE_RESULTS)/5_1_grt.odb
 slice-route: $(SLICE_WORK)/routed.odb
 
 # Repair what routing left, on the routed database
-$(SLICE_WORK)/eco.odb: $(SLICE_WORK)/routed.odb flow/common/eco.tcl flow/ce_slice/eco_pre.tcl $(SLICE_ROUTE_INPUTS)
+STAMP_INPUTS_slice_eco = flow/common/eco.tcl flow/ce_slice/eco_pre.tcl $(SLICE_ROUTE_INPUTS)
+$(SLICE_WORK)/eco.odb: $(SLICE_WORK)/routed.odb $(STAMPS)/slice_eco.sum
 	$(SLICE_ORFS) vars
 	rm -f $(SLICE_WORK)/routed.spef
 	ECO_STEP=extract ECO_VARS=$(SLICE_VARS).tcl ECO_IN=$(SLICE_WORK)/routed.odb ECO_SPEF=$(SLICE_WORK)/routed.spef \
@@ -141,7 +144,8 @@ slice-final: $(SLICE_RESULTS)/6_final.gds
 # With several corners loaded, every view would get the slow corner's
 # clock-to-output and hide hold misses at the top.
 SLICE_VIEW_FILES := $(SLICE_RESULTS)/ce_slice.lef $(foreach corner,slow typical fast,$(SLICE_RESULTS)/ce_slice_$(corner).lib)
-$(SLICE_RESULTS)/ce_slice.lef: $(SLICE_RESULTS)/6_final.gds scripts/slice_views.tcl constraints/ce_slice_views.sdc constraints/ce_slice/ce_slice.sdc
+STAMP_INPUTS_slice_views = scripts/slice_views.tcl constraints/ce_slice_views.sdc constraints/ce_slice/ce_slice.sdc
+$(SLICE_RESULTS)/ce_slice.lef: $(SLICE_RESULTS)/6_final.gds $(STAMPS)/slice_views.sum
 	$(SLICE_ORFS) vars
 	for corner in slow typical fast; do \
 	  VIEWS_VARS=$(SLICE_VARS).tcl VIEWS_ODB=$(SLICE_RESULTS)/6_final.odb VIEWS_CORNER=$$corner VIEWS_OUT=$(SLICE_RESULTS) \
@@ -158,7 +162,7 @@ slice-views: $(SLICE_RESULTS)/ce_slice.lef
 # while the slice routes. The top's routed and final stages and its sign-off
 # take the final views.
 SLICE_EARLY_VIEWS := $(SLICE_WORK)/early_views
-$(SLICE_EARLY_VIEWS)/ce_slice.lef: $(SLICE_RESULTS)/4_cts.odb scripts/slice_views.tcl constraints/ce_slice_views.sdc constraints/ce_slice/ce_slice.sdc
+$(SLICE_EARLY_VIEWS)/ce_slice.lef: $(SLICE_RESULTS)/4_cts.odb $(STAMPS)/slice_views.sum
 	$(SLICE_ORFS) vars
 	mkdir -p $(SLICE_EARLY_VIEWS)
 	for corner in slow typical fast; do \

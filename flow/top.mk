@@ -58,7 +58,8 @@ top-synth: top-views
 	$(TOP_ORFS) synth
 
 # Derive the outline from the slice abstract
-$(TOP_FLOORPLAN)/outline.mk: $(SLICE_LEF) scripts/top_floorplan.py
+STAMP_INPUTS_top_outline = scripts/top_floorplan.py
+$(TOP_FLOORPLAN)/outline.mk: $(SLICE_LEF) $(STAMPS)/top_outline.sum
 	openroad -python -exit scripts/top_floorplan.py outline \
 	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  --slice-lef $(SLICE_LEF) --out $@
@@ -115,7 +116,8 @@ top-flow:
 
 # Clock trees, from the placed database
 TOP_CTS_INPUTS := flow/naturalist_ce/config.mk flow/naturalist_ce/pre_cts.tcl flow/naturalist_ce/post_cts.tcl flow/naturalist_ce/repair.tcl constraints/naturalist_ce/naturalist_ce.sdc
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_INPUTS)
+STAMP_INPUTS_top_cts = $(TOP_CTS_INPUTS)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top_cts.sum
 	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) do-cts
 
@@ -124,7 +126,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global route, with timing repair on its parasitics
 TOP_ROUTE_INPUTS := flow/naturalist_ce/config.mk constraints/naturalist_ce/naturalist_ce.sdc
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_INPUTS)
+STAMP_INPUTS_top_route = $(TOP_ROUTE_INPUTS)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route.sum
 	$(TOP_ORFS) do-5_1_grt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
@@ -138,7 +141,8 @@ top-route: $(TOP_WORK)/routed.odb
 
 # Repair what routing left, on the routed database: the grid's stacked
 # vias, the router's last markers, bare output ports, slew, setup and hold
-$(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb flow/common/eco.tcl flow/naturalist_ce/eco_pre.tcl flow/naturalist_ce/eco_post.tcl $(TOP_ROUTE_INPUTS)
+STAMP_INPUTS_top_eco = flow/common/eco.tcl flow/naturalist_ce/eco_pre.tcl flow/naturalist_ce/eco_post.tcl $(TOP_ROUTE_INPUTS)
+$(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb $(STAMPS)/top_eco.sum
 	$(TOP_ORFS) vars
 	rm -f $(TOP_WORK)/routed.spef
 	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef \

@@ -30,10 +30,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
 set work [file dirname $::env(ECO_OUT)]
 
 # Time both corners on the extracted wires
-proc time_corners {tag spef} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+proc time_corners {tag} {
     set result {}
     foreach corner {slow fast} {
         set setup [worst_slack -corner $corner -max]
@@ -61,8 +58,21 @@ proc electrical_violations {tag} {
     return $pins
 }
 
-lassign [time_corners routed $::env(ECO_SPEF)] slow_setup slow_hold fast_setup fast_hold
+# Read the extracted wires, then the SDC again with the tree built
+# The routed database keeps the constraints of an earlier stage, in which
+# the ports are timed from an ideal clock: the top read -444.6 ps of hold
+# at scan_en that way. With ::clock_tree_built set, the SDC times them from
+# the registers' mean arrival, as sign-off does.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+lassign [time_corners routed] slow_setup slow_hold fast_setup fast_hold
 set violations [electrical_violations routed]
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "routed"} {
+    exit
+}
 
 # Keep the layout as it is when it meets timing and its limits
 if {min($slow_setup, $fast_setup) >= 0 && min($slow_hold, $fast_hold) >= 0 && [llength $violations] == 0} {

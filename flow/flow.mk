@@ -115,7 +115,7 @@ $(SLICE_WORK)/routed.odb: $(SLICE_RESULTS)/5_1_grt.odb
 slice-route: $(SLICE_WORK)/routed.odb
 
 # Repair what routing left, on the routed database
-STAMP_INPUTS_slice_eco = flow/common/eco.tcl flow/ce_slice/eco_pre.tcl $(SLICE_ROUTE_INPUTS)
+STAMP_INPUTS_slice_eco = flow/common/eco.tcl flow/ce_slice/eco_pre.tcl scripts/eco_run.sh $(SLICE_ROUTE_INPUTS)
 $(SLICE_WORK)/eco.odb: $(SLICE_WORK)/routed.odb $(STAMPS)/slice_eco.sum
 	$(SLICE_ORFS) vars
 	rm -f $(SLICE_WORK)/routed.spef
@@ -124,7 +124,7 @@ $(SLICE_WORK)/eco.odb: $(SLICE_WORK)/routed.odb $(STAMPS)/slice_eco.sum
 	test -f $(SLICE_WORK)/routed.spef
 	ECO_VARS=$(SLICE_VARS).tcl ECO_IN=$(SLICE_WORK)/routed.odb ECO_SPEF=$(SLICE_WORK)/routed.spef ECO_OUT=$@ \
 	  ECO_PRE_TCL=flow/ce_slice/eco_pre.tcl \
-	  openroad -exit -no_init -threads $(SLICE_THREADS) flow/common/eco.tcl 2>&1 | tee $(SLICE_WORK)/eco.log
+	  scripts/eco_run.sh $(SLICE_WORK)/eco.log $(SLICE_THREADS)
 	test -f $@
 	cp $@ $(SLICE_RESULTS)/5_route.odb
 	cp $(SLICE_WORK)/routed.sdc $(SLICE_RESULTS)/5_route.sdc

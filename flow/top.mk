@@ -141,7 +141,7 @@ top-route: $(TOP_WORK)/routed.odb
 
 # Repair what routing left, on the routed database: the grid's stacked
 # vias, the router's last markers, bare output ports, slew, setup and hold
-STAMP_INPUTS_top_eco = flow/common/eco.tcl flow/naturalist_ce/eco_pre.tcl flow/naturalist_ce/eco_post.tcl $(TOP_ROUTE_INPUTS)
+STAMP_INPUTS_top_eco = flow/common/eco.tcl flow/naturalist_ce/eco_pre.tcl flow/naturalist_ce/eco_post.tcl scripts/eco_run.sh $(TOP_ROUTE_INPUTS)
 $(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb $(STAMPS)/top_eco.sum
 	$(TOP_ORFS) vars
 	rm -f $(TOP_WORK)/routed.spef
@@ -150,7 +150,7 @@ $(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb $(STAMPS)/top_eco.sum
 	test -f $(TOP_WORK)/routed.spef
 	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef ECO_OUT=$@ \
 	  ECO_PRE_TCL=flow/naturalist_ce/eco_pre.tcl ECO_POST_TCL=flow/naturalist_ce/eco_post.tcl \
-	  openroad -exit -no_init -threads $(TOP_THREADS) flow/common/eco.tcl 2>&1 | tee $(TOP_WORK)/eco.log
+	  scripts/eco_run.sh $(TOP_WORK)/eco.log $(TOP_THREADS)
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
 

@@ -184,6 +184,27 @@ est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 estimate_changed_nets
 
+# Nets that an earlier try's detailed route could not reach
+# An ECO route can stop with DRT-1231 (a pin without an access point) on a
+# net that the ECO did not touch; scripts/eco_run.sh then lists that pin in
+# ECO_EXTRA_PINS and runs the ECO again, which routes the pin's net anew.
+if {[info exists ::env(ECO_EXTRA_PINS)] && [file exists $::env(ECO_EXTRA_PINS)]} {
+    set stream [open $::env(ECO_EXTRA_PINS)]
+    foreach name [split [string trim [read $stream]] \n] {
+        if {$name eq ""} continue
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            puts "eco: listed pin $name is not in the layout, skipped"
+            continue
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        lappend ::extra_nets [$net getName]
+        puts "eco: pin $name, net [$net getName], routed anew"
+    }
+    close $stream
+}
+
 # The level's own edits, after the slew repair
 # repair_design readies the wire estimator: before it, est::estimate_parasitic_net
 # stops with a segmentation fault, and a global estimate_parasitics ahead of
@@ -215,6 +236,10 @@ foreach pin_name $violations {
 dict for {net_name pins} $split_nets {
     set net [get_nets $net_name]
     set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        puts "eco: $net_name has no single cell driver (an input port drives it), not split"
+        continue
+    }
     set db_driver [sta::sta_to_db_pin $driver]
     if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
         [$db_driver getInst] swapMaster $clock_driver

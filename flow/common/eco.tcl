@@ -318,15 +318,13 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to reroute"
 global_route -end_incremental
 
-# Drop the guides of the nets that keep their wires
-# The routed database still holds every net's guides, and track assignment
-# works on every net that has guides (217,770 vertical wires, against
-# 4,493 for the rerouted nets alone).
-foreach net [$block getNets] {
-    if {![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
-        $net clearGuides
-    }
-}
+# Keep the guides of the nets that keep their wires
+# With their guides the router takes those wires as a start and may rip
+# them up where they meet the new ones. With the guides cleared (as the
+# script first did, which made track assignment take 4,493 vertical wires
+# against 217,770), the slice's ECO route stood at 197 markers on M1 and M2
+# from its fourth to its eighth pass, since only the rerouted nets could
+# move.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Fill the rows again and connect the supplies

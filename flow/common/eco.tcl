@@ -291,11 +291,15 @@ foreach corner {slow fast} {
     puts [format "eco: repaired %s setup WNS %.1f ps, hold WNS %.1f ps (estimated wires on changed nets)" $corner [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
 
-# Legalise only the new and resized cells
+# Legalise only the new, resized and moved cells
+# A moved cell of the same master was once locked here as well, and kept
+# the place and orientation that the level's edits gave it: two SRAM clock
+# repeaters of the slice stood off their rows' supply rails, which the final
+# report's supply check found (PSM-0069).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst

@@ -149,12 +149,14 @@ carries the case.
      - Macro clock pins 0 to 25 ps ahead of the slice mean, each bank on its
        own repeater chain aimed at 12 ps. Hold buffers on the macro inputs
        and the scan links, within the hold-buffer limit.
-     - ``ce_slice_route_3``: the clock tree measurement, hold at FF in
+     - ``ce_slice_eco_2``: the clock tree measurement, hold at FF in
        every mode and the hold-buffer share
-     - misses: hold -47.6 ps at FF on 187 SRAM address and data pins of
-       banks 0 and 1, whose routed clock chains trail by 97 to 144 ps
-       (-28.9 ps and -18.1 ps in ``ce_slice_route_2``); hold buffers 8.10%
-       of cell area pass
+     - misses, narrowly: after the routed ECO retuned the chains, the SRAM
+       clocks lead by -5.4 to +15.5 ps (bank 1 trails by 5 ps) and hold at
+       FF misses by 3.3 ps on two register endpoints, none of them an SRAM
+       pin; hold buffers 8.61% of cell area pass. Before the ECO
+       (``ce_slice_route_3``) the chains trailed by 97 to 144 ps and hold
+       missed by 47.6 ps on 187 SRAM pins
    * - C1
      - A window entry leaves at the end of the cycle that writes its line.
        A probe of another key for the same line issued one cycle before that
@@ -210,10 +212,11 @@ and C3. The slice rows rest on the routed slice of ``ce_slice_route_3``,
 whose timing on macro paths is an estimate from the SRAM's typical view.
 
 In short, R1 to R7, R9 and C1 to C3 are covered by runs that pass. R10 is
-covered by a run that still misses, by -47.6 ps of hold at SRAM pins whose
-routed clock chains trail by up to 144 ps, while its hold buffers pass at
-8.10% (``ce_slice_route_3``). R8 passes in the slice (209.6 ps) and misses
+covered by a run that still misses narrowly: bank 1's SRAM clocks trail by
+5 ps and hold misses by 3.3 ps on two register endpoints, while its hold
+buffers pass at 8.61% (``ce_slice_eco_2``; -47.6 ps on 187 SRAM pins before
+the ECO). R8 passes in the slice (209.6 ps) and misses
 at the top, where the routed top reaches the slice registers and macros in
-800.2 ps at worst; C4 misses in the slice (up to 50.5 ps from the mean) and
+800.2 ps at worst; C4 misses in the slice (up to 48.7 ps from the mean at SS, ``ce_slice_eco_2``) and
 across the slices (185.9 ps), both measured on the routed top of
 ``naturalist_ce_route_2`` by ``make flat-clock``.

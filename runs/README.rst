@@ -19,6 +19,7 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``ce_slice_route_3``       cts        +3.6 ps     0.0 ps      +2.9 ps    not run   not run  not read
 ``ce_slice_route_3``       grt        +1.0 ps     not read    -48.6 ps   0         not run  not read
 ``ce_slice_route_3``       routed     -85.9 ps    -986 ps     -47.6 ps   0         0        7,727 um2
+``ce_slice_eco_2``         routed     -1.1 ps     -1.2 ps     -3.3 ps    0         0        7,771 um2
 ``naturalist_ce_place_1``  synthesis  not placed  not placed  not run    not run   not run  about 8,000 um2
 ``naturalist_ce_place_2``  placed     -599.9 ps   -132.9 ns   -169.0 ps  not run   not run  10,902 um2
 ``naturalist_ce_place_3``  placed     -749.6 ps   -52.2 ns    -1.9 ps    not run   not run  not read

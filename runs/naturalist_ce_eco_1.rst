@@ -72,6 +72,17 @@ untouched nets' guides cleared                      7,083 markers at 50% of the
                                                     on ``u_collect.gen_queue[1]``
                                                     ``.gen_entry[1].value[116]``
                                                     ``/D``
-2: as 1, with that pin's net routed anew            running when this was
-                                                    written
+2: as 1, with that pin's net routed anew            died 5 minutes in, before
+                                                    its route: the ECO script
+                                                    was edited while it ran,
+                                                    and the session read a
+                                                    line half old, half new
+                                                    (``global_route
+                                                    -end_incputs``)
+3: as 2, with the margins and the split of          running when this was
+   commit 0f0ffd0                                   written
 ==================================================  ===========================
+
+OpenROAD reads a script as it runs it, so a script must not change while a
+session that runs it is open; the later tries were started only after the
+edits, and no script was changed while they ran.

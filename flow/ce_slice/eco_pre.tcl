@@ -15,7 +15,10 @@ source /opt/signoff/sdc.tcl
 set dbu [$block getDbUnitsPerMicron]
 
 set mean_arrival [mean_clock_arrival clk slow]
-set lead [expr {[info exists ::env(ECO_MACRO_CLOCK_LEAD)] ? $::env(ECO_MACRO_CLOCK_LEAD) : 13.0}]
+# Aimed at 13 ps on estimated wires, the routed leads came out at -5.4 to
+# +15.5 ps (run ce_slice_eco_2), since the chains' routed wires run longer
+# than their estimates; the aim is now 20 ps.
+set lead [expr {[info exists ::env(ECO_MACRO_CLOCK_LEAD)] ? $::env(ECO_MACRO_CLOCK_LEAD) : 20.0}]
 set target_arrival [expr {$mean_arrival - $lead}]
 puts [format "eco: mean register arrival %.1f ps at slow, macro target %.1f ps" $mean_arrival $target_arrival]
 
@@ -171,7 +174,10 @@ foreach bank [lsort [dict keys $banks]] {
 # read 70.9 ps at the slow corner. The ECO has only the slow and fast corners
 # loaded, so a tree net whose slowest register pin slews past 62 ps at the
 # slow corner gets a stronger driver.
-set slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_SLOW)] ? $::env(ECO_CLOCK_SLEW_SLOW) : 62.0}]
+# The strengthening is off unless ECO_CLOCK_SLEW_SLOW is set: at 62 ps it
+# made six leaves BUFx16f, and sign-off then found 22 pins at up to 79.0 ps
+# at TT where it had found 13 at up to 65.3 ps (run ce_slice_eco_2).
+set slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_SLOW)] ? $::env(ECO_CLOCK_SLEW_SLOW) : 1e9}]
 set stronger [dict create BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
 set upsized 0
 set leaf_slews {}

@@ -265,6 +265,25 @@ dict for {net_name pins} $split_nets {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
     set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    # Keep the repeater off the macros: halfway can fall on a macro or in
+    # a gap between two, where the legaliser then moves it far (the
+    # slice's net14732 was split at (98.9, 124.5) um, between two SRAMs,
+    # and its load still saw 0.83 ns). Such a point moves below or above
+    # the macro, to the side nearer the driver.
+    foreach macro [$::block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        set margin [expr {2.0 * $dbu}]
+        if {$x * $dbu > [$box xMin] - $margin && $x * $dbu < [$box xMax] + $margin
+            && $y * $dbu > [$box yMin] - $margin && $y * $dbu < [$box yMax] + $margin} {
+            if {abs($driver_y - [$box yMin]) <= abs($driver_y - [$box yMax])} {
+                set y [expr {([$box yMin] - $margin) / double($dbu)}]
+            } else {
+                set y [expr {([$box yMax] + $margin) / double($dbu)}]
+            }
+            set x [expr {$driver_x / double($dbu)}]
+        }
+    }
     if {[llength $loads] == [llength [get_pins -of_objects $net -filter "direction==input"]]} {
         insert_buffer -net $net -buffer_cell $repeater -location [list $x $y] -buffer_name eco_split
     } else {
@@ -278,9 +297,15 @@ estimate_changed_nets
 # repair_timing takes the global routes as its parasitics source on a
 # routed layout, so moves that rebuild a net's tree (buffering and buffer
 # removal) are left out for the same reason as above.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
+# The ECO repairs to margins 10 ps above the flow's, since the changed nets
+# carry estimated wires until they are routed: with the flow's margins the
+# slice's sign-off then missed setup by 1.1 ps and hold by 3.3 ps on two
+# endpoints each (run ce_slice_eco_2).
+set ::eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
+set ::eco_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 estimate_changed_nets
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin
 estimate_changed_nets
 # The level's own repair after the common one
 if {[info exists ::env(ECO_POST_TCL)] && $::env(ECO_POST_TCL) ne ""} {

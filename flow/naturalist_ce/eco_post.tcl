@@ -14,7 +14,7 @@ read_sdc $::env(TOP_SHIFT_SDC_FILE)
 foreach corner {slow fast} {
     puts [format "eco: shift %s hold before repair %.1f ps" $corner [worst_slack -corner $corner -min]]
 }
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+repair_timing -hold -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
 estimate_changed_nets
 foreach corner {slow fast} {
     puts [format "eco: shift %s hold after repair %.1f ps" $corner [worst_slack -corner $corner -min]]

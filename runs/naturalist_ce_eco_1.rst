@@ -80,7 +80,7 @@ untouched nets' guides cleared                      7,083 markers at 50% of the
                                                     (``global_route
                                                     -end_incputs``)
 3: as 2, with the margins and the split of          running when this was
-   commit 0f0ffd0                                   written
+   commit e1da180                                   written
 ==================================================  ===========================
 
 OpenROAD reads a script as it runs it, so a script must not change while a

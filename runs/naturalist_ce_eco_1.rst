@@ -79,8 +79,11 @@ untouched nets' guides cleared                      7,083 markers at 50% of the
                                                     line half old, half new
                                                     (``global_route
                                                     -end_incputs``)
-3: as 2, with the margins and the split of          running when this was
-   commit e1da180                                   written
+3: as 2, with the margins and the split of          stopped after its repair:
+   commit e1da180                                   10 ps more of hold margin
+                                                    changed 13,448 cells
+4: as 3, with 4 ps more of hold margin              running when this was
+   (commit after e1da180)                           written
 ==================================================  ===========================
 
 OpenROAD reads a script as it runs it, so a script must not change while a

@@ -297,12 +297,14 @@ estimate_changed_nets
 # repair_timing takes the global routes as its parasitics source on a
 # routed layout, so moves that rebuild a net's tree (buffering and buffer
 # removal) are left out for the same reason as above.
-# The ECO repairs to margins 10 ps above the flow's, since the changed nets
-# carry estimated wires until they are routed: with the flow's margins the
+# The ECO repairs to margins above the flow's, since the changed nets carry
+# estimated wires until they are routed: with the flow's margins the
 # slice's sign-off then missed setup by 1.1 ps and hold by 3.3 ps on two
-# endpoints each (run ce_slice_eco_2).
+# endpoints each (run ce_slice_eco_2). Setup takes 10 ps more and hold
+# 4 ps more; 10 ps more of hold gave the slice 5,271 changed cells where 5
+# ps had given 680, and the top 13,448.
 set ::eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
-set ::eco_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
+set ::eco_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4.0}]
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 estimate_changed_nets
 repair_timing -hold -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin

@@ -83,7 +83,7 @@ untouched nets' guides cleared                      7,083 markers at 50% of the
    commit e1da180                                   10 ps more of hold margin
                                                     changed 13,448 cells
 4: as 3, with 4 ps more of hold margin              running when this was
-   (commit after e1da180)                           written
+   (commit 02b6364)                                 written
 ==================================================  ===========================
 
 OpenROAD reads a script as it runs it, so a script must not change while a

@@ -165,3 +165,22 @@ Open after this run
 
 The picture shows the final slice of this run, drawn by ``make
 slice-picture``'s script from the final database.
+
+A second round (not signed off)
+-------------------------------
+
+A later ECO of the same routed slice, from commit 02b6364, took four
+changes from this run's misses: repair margins 10 ps above the flow's for
+setup and 4 ps for hold, a long net's repeater kept off the macros, no leaf
+strengthening, and the SRAM chains aimed at a 20 ps lead. On estimated
+wires it gave leads of 19.1 to 21.9 ps, 688 hold buffers, setup +10.3 ps
+and hold +9.0 ps, with 1,866 cells changed and 3,826 nets to route again.
+A try with 10 ps more of hold margin had changed 5,271 cells and was
+stopped before its route.
+
+Its first route stopped in its third pass with DRT-1231 on another untouched
+pin (``u_ingress/gen_input[1].u_fifo/gen_entry[2].data[198]/SI``), 546
+markers then standing, and ``scripts/eco_run.sh`` started the next try with
+that pin's net listed. That try had not ended when this record was written,
+so this round has no final database, views or sign-off; the views in the
+build folder are this run's.

@@ -82,10 +82,25 @@ untouched nets' guides cleared                      7,083 markers at 50% of the
 3: as 2, with the margins and the split of          stopped after its repair:
    commit e1da180                                   10 ps more of hold margin
                                                     changed 13,448 cells
-4: as 3, with 4 ps more of hold margin              running when this was
-   (commit 02b6364)                                 written
+4: as 3, with 4 ps more of hold margin              6,313 cells changed, 12,543
+   (commit 02b6364)                                 nets to route; its route
+                                                    had not ended when this
+                                                    was written
 ==================================================  ===========================
 
 OpenROAD reads a script as it runs it, so a script must not change while a
 session that runs it is open; the later tries were started only after the
 edits, and no script was changed while they ran.
+
+So the top has no ECO'd database yet, and every figure of
+``naturalist_ce_route_2`` stands. The fourth try's repair read, on
+estimated wires for the changed nets::
+
+    eco: repaired slow setup WNS -30.3 ps, hold WNS 30.5 ps (estimated wires on changed nets)
+    eco: repaired fast setup WNS 137.6 ps, hold WNS 9.0 ps (estimated wires on changed nets)
+    eco: 6313 cells added, resized or moved
+    eco: 12543 nets to reroute
+
+Setup stops at -30.3 ps because the script's setup repair only sizes cells
+and swaps pins: buffering and buffer removal stay off on a routed layout
+(RSZ-0074, ``ce_slice_eco_1``).

@@ -219,8 +219,11 @@ carries the case.
        integration notes. On a 50 um array, give the top's ir check the
        alternating map as its sources, and where VDD stays over 1.8%, take
        the excess from the 0.6% margin or add M9 straps at the bump columns.
-     - not yet run
-     - open
+     - sign-off ``ir`` on the routed top with the alternating map
+       (``naturalist_ce_bumps_1``): 1.93% on VDD and 1.67% on VSS, against
+       1.45% and 1.29% on the plan's map (``naturalist_ce_route_5``)
+     - open: the plan and the integration notes keep each rail at 50 um;
+       on one alternating array VDD misses the 1.8% share by 0.13 points
    * - C6
      - The specification puts power on M8 and M9 and gives M7 to the top's
        signals, but the grid lays a VDD and VSS strap pair on M7 every
@@ -234,8 +237,9 @@ carries the case.
        pairs only join the slice's M6 pins to it, because the pins and M8
        both run east to west and need a north to south layer between them.
        Give their share of M7 as 21 tracks in 10.8 um.
-     - not yet run
-     - open
+     - the plan (Layers and power grid) names the departure and the share;
+       the routed top of ``naturalist_ce_route_5`` has no router marker
+     - closed
 
 The testbench runs are the runs listed for each level's testbench, on RTL,
 and every one of them passes. The message model and the
@@ -254,7 +258,8 @@ across the slices (185.9 ps), both measured on the routed top of
 ``naturalist_ce_route_2`` by ``make flat-clock``.
 
 C5 and C6 come from a review of the redesigned top clock tree and power
-grid, and both are open. That review worked the tree's budgets at SS and
+grid. C6 is closed in the plan, and C5 stays open with its measured figure.
+That review worked the tree's budgets at SS and
 FF, each tap's slice pins and register groups, shift with ``clk`` and
 ``hclk`` pulsing together, the lockup latches, slew at TT and hold across
 the tree's branches, and the grid's currents per slice and per bump, its

@@ -406,8 +406,17 @@ margins the cells' M1 and M2 rails rise on M5 straps (0.12 um at 5.4 um
 pitch) to M8. Over each slice, M7 straps 0.544 um wide, a VDD and VSS pair
 every 10.8 um, cross the slice's M6 pins and rise to M8. One pair flanks the
 slice's north to south centre line, VDD to the west, for the reason given
-under Static IR drop. The pairs take 1.16 um of every 10.8 um, about 11% of
-the M7 tracks over the slices.
+under Static IR drop.
+
+The specification gives M7 to the top's signals and M8 and M9 to power. The
+grid departs from that over the slices, where the M7 pairs carry no current
+along the die and only join the slice's M6 pins to the M8 mesh. Both the
+pins and the M8 straps run east to west, so a north to south layer must lie
+between them, and M7 is the only one. A signal wire must keep 72 nm from a
+strap wider than 33 nm, so each pair blocks 1.336 um of track centres, 21 of
+the 169 M7 tracks in every 10.8 um (12.4%). The top's signals cross the
+slices on the other 148, and the routed top of run ``naturalist_ce_route_5``
+finished with no marker.
 
 The deck limits M6 and M7 to 0.64 um across their routing direction (M6.W.2,
 M7.W.2), so no via of the grid may carry a pad of its own wider than that.

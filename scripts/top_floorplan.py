@@ -288,6 +288,20 @@ def sources(arguments):
         "# every 16 um pad, at 50 um pitch for each rail and VSS 25 um from VDD.",
         "[power]",
     ]
+
+    # Alternate the rails over the VDD sites, one 50 um array for both
+    if arguments.alternate:
+        sites = plan["bumps"]["VDD"]
+        columns = sorted({x for x, _ in sites})
+        rows = sorted({y for _, y in sites})
+        plan["bumps"] = {"VDD": [], "VSS": []}
+        for x, y in sites:
+            net = "VDD" if (columns.index(x) + rows.index(y)) % 2 == 0 else "VSS"
+            plan["bumps"][net].append([x, y])
+        lines[1:3] = [
+            "# scripts/top_floorplan.py sources --alternate: points on each rail's M9",
+            "# straps under every 16 um pad, VDD and VSS alternating on one 50 um array.",
+        ]
     for net, shift in (("VDD", 0.0), ("VSS", STRAP_PITCH / 2)):
         points = []
         for x, y in plan["bumps"][net]:
@@ -316,6 +330,7 @@ def main():
     place_parser.add_argument("--tcl", required=True, type=pathlib.Path)
     sources_parser = commands.add_parser("sources")
     sources_parser.add_argument("--plan", required=True, type=pathlib.Path)
+    sources_parser.add_argument("--alternate", action="store_true")
     arguments = parser.parse_args()
     if arguments.command == "outline":
         outline(arguments)

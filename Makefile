@@ -83,6 +83,7 @@ signoff:
 	$(MAKE) slice-measure
 	$(MAKE) top-flow
 	$(MAKE) top-signoff
+	$(MAKE) top-measure
 	python3 scripts/ir_power_check.py --slice build/signoff/ce_slice --top build/signoff/naturalist_ce
 	bash tests/cases/ir_power/run.sh build/cases/ir_power
 	$(MAKE) -j2 flat-timing flat-clock

@@ -199,3 +199,15 @@ top-final: $(TOP_RESULTS)/6_final.gds
 .PHONY: top-signoff
 top-signoff:
 	signoff run signoff/naturalist_ce.toml $(TOP_SIGNOFF_VIEWS) -j $(TOP_THREADS) --out build/signoff/naturalist_ce
+
+# Hold the final top's own cells to the hold-buffer and Vt limits
+TOP_MEASURE_ODB ?= $(TOP_RESULTS)/6_final.odb
+.PHONY: top-measure
+top-measure:
+	mkdir -p $(TOP_WORK)/measure
+	status=0; \
+	for measure in vt hold; do \
+	  openroad -python -exit scripts/slice_cells.py --measure $$measure --odb $(TOP_MEASURE_ODB) > $(TOP_WORK)/measure/$$measure.log 2>&1 || status=1; \
+	  grep '^slice_cells:' $(TOP_WORK)/measure/$$measure.log || status=1; \
+	done; \
+	exit $$status

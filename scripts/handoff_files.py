@@ -107,8 +107,8 @@ def view_fault(design, name, path):
             for line in handle:
                 if line.startswith("*D_NET"):
                     nets += 1
-                elif line.startswith("*DESIGN"):
-                    named = design in line
+                elif line.startswith("*DESIGN "):
+                    named = line.split(None, 1)[1].strip().strip('"') == design
         if not named or nets == 0:
             return f"{nets} nets of design {design}"
     elif name.endswith(".sdc"):

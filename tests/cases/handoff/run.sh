@@ -21,7 +21,7 @@ before=$?
 grep -E '^handoff_files: [a-z_]+(/\S+)?: ' "$case_folder/before.log" | grep -v 'signed off\|simulat\|database' | sort > "$case_folder/before.faults"
 grep "^HANDOFF " "$case_folder/before.log"
 
-# Spoil three views: one missing, one empty, one with a header alone
+# Spoil four views: one missing, one empty, two with a header alone
 # Each file is replaced, never written in place, since the copy shares the
 # original's inodes.
 rm "$case_folder/ce_slice/ce_slice_shift.sdc"
@@ -29,10 +29,13 @@ rm -f "$case_folder/naturalist_ce/naturalist_ce_fast.lib"
 : > "$case_folder/naturalist_ce/naturalist_ce_fast.lib"
 rm "$case_folder/ce_slice/ce_slice.lef"
 printf 'VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\nEND LIBRARY\n' > "$case_folder/ce_slice/ce_slice.lef"
+rm "$case_folder/naturalist_ce/naturalist_ce_typical.spef"
+printf '*SPEF "ieee 1481-1999"\n*DESIGN "naturalist_ce"\n*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"\n*T_UNIT 1 NS\n' \
+  > "$case_folder/naturalist_ce/naturalist_ce_typical.spef"
 rm -f "$case_folder/manifest.txt" "$case_folder/README.txt"
 
 # Expect a failure naming exactly the three spoiled views as new faults
-echo "== manifest with ce_slice_shift.sdc missing, naturalist_ce_fast.lib empty, ce_slice.lef without its macro"
+echo "== manifest with ce_slice_shift.sdc missing, naturalist_ce_fast.lib empty, ce_slice.lef without its macro, naturalist_ce_typical.spef without nets"
 make --no-print-directory handoff-manifest HANDOFF="$case_folder" > "$case_folder/after.log" 2>&1
 after=$?
 grep -E '^handoff_files: [a-z_]+(/\S+)?: ' "$case_folder/after.log" | grep -v 'signed off\|simulat\|database' | sort > "$case_folder/after.faults"
@@ -42,10 +45,11 @@ cat "$case_folder/new.faults"
 expected=$(printf '%s\n' \
   "handoff_files: ce_slice/ce_slice.lef: no MACRO ce_slice with pins" \
   "handoff_files: ce_slice/ce_slice_shift.sdc: missing or empty" \
-  "handoff_files: naturalist_ce/naturalist_ce_fast.lib: missing or empty" | sort)
+  "handoff_files: naturalist_ce/naturalist_ce_fast.lib: missing or empty" \
+  "handoff_files: naturalist_ce/naturalist_ce_typical.spef: 0 nets of design naturalist_ce" | sort)
 if [ $after -ne 0 ] && [ "$(cat "$case_folder/new.faults")" = "$expected" ]; then
-  echo "handoff case: the spoiled hand-off fails on exactly its three spoiled views (unchanged copy exit $before): PASS"
+  echo "handoff case: the spoiled hand-off fails on exactly its four spoiled views (unchanged copy exit $before): PASS"
   exit 0
 fi
-echo "handoff case: expected a failure on the three spoiled views, got exit $after: FAIL"
+echo "handoff case: expected a failure on the four spoiled views, got exit $after: FAIL"
 exit 1

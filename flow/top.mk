@@ -7,6 +7,13 @@ TOP_FLOORPLAN := $(TOP_WORK)/floorplan
 TOP_PLACEHOLDER := $(TOP_WORK)/placeholder
 TOP_THREADS ?= 4
 
+# Threads of each stage, as in the runs on record, since a stage repeats
+# exactly only at the same count
+TOP_PLACE_THREADS ?= 6
+TOP_TREE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 10
+TOP_SIGNOFF_THREADS ?= 10
+
 # Slice abstract
 # Take the slice's own views once its flow has written them. Until then a
 # placeholder stands in, with the slice's outline and pins from its
@@ -81,8 +88,8 @@ top-place: top-synth $(TOP_FLOORPLAN)/outline.mk $(STAMPS)/top_place.sum
 	  || [ $(TOP_FLOORPLAN)/outline.mk -nt $(TOP_WORK)/placed.odb ]; then \
 	  $(TOP_ORFS) clean_floorplan clean_place; \
 	fi
-	$(TOP_ORFS) floorplan
-	$(TOP_ORFS) place
+	$(TOP_ORFS) NUM_CORES=$(TOP_PLACE_THREADS) floorplan
+	$(TOP_ORFS) NUM_CORES=$(TOP_PLACE_THREADS) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
 
@@ -132,7 +139,7 @@ TOP_CTS_INPUTS := flow/naturalist_ce/config.mk flow/naturalist_ce/pre_cts.tcl fl
 STAMP_INPUTS_top_cts = $(TOP_CTS_INPUTS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top_cts.sum
 	$(TOP_ORFS) clean_cts
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) NUM_CORES=$(TOP_TREE_THREADS) do-cts
 
 .PHONY: top-cts top-grt top-route top-final
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -141,13 +148,13 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 TOP_ROUTE_INPUTS := flow/naturalist_ce/config.mk flow/naturalist_ce/pre_global_route.tcl constraints/naturalist_ce/naturalist_ce.sdc
 STAMP_INPUTS_top_route = $(TOP_ROUTE_INPUTS)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_route.sum
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_TREE_THREADS) do-5_1_grt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 # Detailed route, antenna repair and fill cells
 $(TOP_WORK)/routed.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 top-route: $(TOP_WORK)/routed.odb
@@ -159,11 +166,11 @@ $(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb $(STAMPS)/top_eco.sum
 	$(TOP_ORFS) vars
 	rm -f $(TOP_WORK)/routed.spef
 	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef \
-	  openroad -exit -no_init -threads $(TOP_THREADS) flow/common/eco.tcl 2>&1 | tee $(TOP_WORK)/eco_extract.log
+	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco.tcl 2>&1 | tee $(TOP_WORK)/eco_extract.log
 	test -f $(TOP_WORK)/routed.spef
 	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef ECO_OUT=$@ \
 	  ECO_PRE_TCL=flow/naturalist_ce/eco_pre.tcl ECO_POST_TCL=flow/naturalist_ce/eco_post.tcl \
-	  scripts/eco_run.sh $(TOP_WORK)/eco.log $(TOP_THREADS)
+	  scripts/eco_run.sh $(TOP_WORK)/eco.log $(TOP_ROUTE_THREADS)
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
 	bash tests/cases/eco_clock/run.sh $(TOP_WORK)/routed.odb $(TOP_VARS)
@@ -178,10 +185,10 @@ $(TOP_WORK)/eco_vt.odb: $(TOP_WORK)/eco.odb $(STAMPS)/top_vt.sum
 	$(TOP_ORFS) vars
 	rm -f $(TOP_WORK)/eco.spef
 	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco.odb ECO_SPEF=$(TOP_WORK)/eco.spef \
-	  openroad -exit -no_init -threads $(TOP_THREADS) flow/common/eco.tcl > $(TOP_WORK)/eco_vt_extract.log 2>&1
+	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco.tcl > $(TOP_WORK)/eco_vt_extract.log 2>&1
 	test -f $(TOP_WORK)/eco.spef
 	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco.odb ECO_SPEF=$(TOP_WORK)/eco.spef ECO_OUT=$@ \
-	  openroad -exit -no_init -threads $(TOP_THREADS) flow/common/eco_vt.tcl 2>&1 | tee $(TOP_WORK)/eco_vt.log | grep '^eco_vt:'
+	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco_vt.tcl 2>&1 | tee $(TOP_WORK)/eco_vt.log | grep '^eco_vt:'
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
 
@@ -190,15 +197,15 @@ top-eco-vt: $(TOP_WORK)/eco_vt.odb
 
 # Metal fill, the final database and its GDS
 $(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/eco_vt.odb
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-gds
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # Run every sign-off check on the final top, with the flow's slice views
 .PHONY: top-signoff
 top-signoff:
-	signoff run signoff/naturalist_ce.toml $(TOP_SIGNOFF_VIEWS) -j $(TOP_THREADS) --out build/signoff/naturalist_ce
+	signoff run signoff/naturalist_ce.toml $(TOP_SIGNOFF_VIEWS) -j $(TOP_SIGNOFF_THREADS) --out build/signoff/naturalist_ce
 
 # Hold the final top's own cells to the hold-buffer and Vt limits
 TOP_MEASURE_ODB ?= $(TOP_RESULTS)/6_final.odb

@@ -159,6 +159,11 @@ $(TOP_WORK)/routed.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: $(TOP_WORK)/routed.odb
 
+# The top's ECO routes every net anew from its guide. Three ECOs of run
+# naturalist_ce_route_5 that kept the untouched wires each stopped on
+# DRT-1231 in the router's third pass, on a different pin each time.
+TOP_ECO_REROUTE_ALL ?= 1
+
 # Repair what routing left, on the routed database: the grid's stacked
 # vias, the router's last markers, bare output ports, slew, setup and hold
 STAMP_INPUTS_top_eco = flow/common/eco.tcl flow/naturalist_ce/eco_pre.tcl flow/naturalist_ce/eco_clock.tcl flow/naturalist_ce/clock_groups.tcl flow/naturalist_ce/eco_post.tcl scripts/eco_run.sh $(TOP_ROUTE_INPUTS)
@@ -169,7 +174,7 @@ $(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb $(STAMPS)/top_eco.sum
 	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco.tcl 2>&1 | tee $(TOP_WORK)/eco_extract.log
 	test -f $(TOP_WORK)/routed.spef
 	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef ECO_OUT=$@ \
-	  ECO_PRE_TCL=flow/naturalist_ce/eco_pre.tcl ECO_POST_TCL=flow/naturalist_ce/eco_post.tcl \
+	  ECO_PRE_TCL=flow/naturalist_ce/eco_pre.tcl ECO_POST_TCL=flow/naturalist_ce/eco_post.tcl ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
 	  scripts/eco_run.sh $(TOP_WORK)/eco.log $(TOP_ROUTE_THREADS)
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -341,6 +341,19 @@ foreach inst $locked {
 set changed [cells_to_reroute]
 puts "eco: [llength $changed] cells added, resized or moved"
 set nets [dict merge [signal_nets $changed] [live_extra_nets]]
+
+# Route every signal net anew from its guide where ECO_REROUTE_ALL is set.
+# An untouched wire that the router rips up in a later pass can stop it on
+# DRT-1231, since the router keeps no access point for a pin that an old
+# wire already reached; with no old wires every pin gets its access points
+# before the first pass.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

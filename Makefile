@@ -77,18 +77,32 @@ ci-top:
 	$(MAKE) top-early-synth
 
 # Rebuild every level and run the sign-off command and the own checks
+# The slice's checks run beside the top's flow, and the flat checks and
+# the final-netlist simulations beside the top's sign-off. Every step runs
+# even after a failure, and the target fails at the end, listing the steps
+# that failed.
+SIGNOFF_LOG ?= build/signoff/steps.txt
+signoff_step = start=$$(date +%s); if $(2); then result=PASS; else result=FAIL; failed="$$failed $(1)"; fi; \
+	echo "$(1) $$result $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG)
+.PHONY: signoff signoff-slice-checks signoff-flat
 signoff:
-	$(MAKE) slice-final slice-views
+	@mkdir -p $(dir $(SIGNOFF_LOG)); rm -f $(SIGNOFF_LOG); failed=""; \
+	$(call signoff_step,slice-flow,$(MAKE) slice-final slice-views); \
+	$(call signoff_step,slice-checks-and-top-flow,$(MAKE) -k -j2 signoff-slice-checks top-flow); \
+	$(call signoff_step,top-signoff-flat-verif,$(MAKE) -k -j3 top-signoff signoff-flat verif-all VERIF_SLICE_STAGE=final VERIF_TOP_STAGE=final); \
+	$(call signoff_step,top-measure,$(MAKE) top-measure); \
+	$(call signoff_step,ir-power,python3 scripts/ir_power_check.py --slice build/signoff/ce_slice --top build/signoff/naturalist_ce); \
+	$(call signoff_step,ir-power-case,bash tests/cases/ir_power/run.sh build/cases/ir_power); \
+	$(call signoff_step,handoff,$(MAKE) handoff); \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-slice-checks:
 	$(MAKE) slice-signoff
 	$(MAKE) slice-measure
-	$(MAKE) top-flow
-	$(MAKE) top-signoff
-	$(MAKE) top-measure
-	python3 scripts/ir_power_check.py --slice build/signoff/ce_slice --top build/signoff/naturalist_ce
-	bash tests/cases/ir_power/run.sh build/cases/ir_power
+
+signoff-flat:
 	$(MAKE) -j2 flat-timing flat-clock
-	$(MAKE) verif-all VERIF_SLICE_STAGE=final VERIF_TOP_STAGE=final
-	$(MAKE) handoff
 
 clean:
 	rm -rf build/*

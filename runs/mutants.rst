@@ -244,13 +244,13 @@ With the kit's model the ``bist`` run fails, as it must, since no macro is
 faulty. The runs below used the committed configuration and a copy of it
 that names the model:
 
-==========================================  ==========  =================================================
+===========================================  ==========  =================================================
 Run (folder under ``build/verif_try``)       Model       Result
-==========================================  ==========  =================================================
+===========================================  ==========  =================================================
 ``bench0``, lock, design and bench           kit         ``bist`` fails: MBIST_RES 0, bit 53 expected
 ``bench1``, lock, design and bench           project     17 of 17, 33.8 s of processor time at ``-j 2``
 ``mutants``, coverage and mutants, ``-j 3``  project     27 of 30 and 17 of 20, survivor 8 caught
-==========================================  ==========  =================================================
+===========================================  ==========  =================================================
 
 ================================  ==============  ==============  ==============  ==============
 Run                               All mutants     Control         Lines           Branches
@@ -332,3 +332,159 @@ refused before and granted after, with the BIST run passing and each granted
 job checked in full. The sweep sits in ``regs`` because ``bist`` is long
 already. ``regs`` grows from 29 us to 126 us of simulated time and took 3.3 s
 of processor time in ``bench1``.
+
+Survivors 11 and 13 on one slice
+--------------------------------
+
+Survivor 11 is now proved equal to the original slice, and survivor 13 in
+part, for every input that keeps the slice port rules below, and the top
+bench checks those rules at every slice. For survivor 13 the proof covers
+the words that the macro returns. That its extra writes leave every key that
+the slice reads as the original has it is checked in the top bench over its
+twelve runs, not proved. The sign-off count does not change, since the check still reports
+both mutants as survivors.
+
+The rules (``verif/equiv/slice_rules.sv``) follow one slice through a job:
+
+===============================  ==============================================================
+Slice input                      Allowed when
+===============================  ==============================================================
+``in0_valid``, ``in1_valid``     a start has come, ``ctl_cleared`` has been seen low since then
+                                 and is high now, no start comes in the same cycle, and that
+                                 input's end marker came in no earlier cycle
+``ctl_drain``                    once per job, after ``ctl_idle`` has been seen high while
+                                 records were allowed
+``ctl_start``                    no start since the reset, or ``out_end`` has come since the
+                                 drain, and ``bist_start`` is low
+``bist_start``                   high only between jobs, and falling only after ``bist_done``,
+                                 which counts from the third cycle of a run
+===============================  ==============================================================
+
+All other inputs, the record data and every macro word are free. The proofs
+open with a reset of three cycles and have no other. A later reset leaves
+the slice in a state of the same kind.
+
+Two of these rules came out of failed proofs. With the drain allowed at any
+time after an idle slice, a second ``ctl_drain`` in the cycle of the next
+``ctl_start`` makes the slice drain and clear at once, and the new job's
+records then meet the drain. With ``bist_start`` free, a drain can run
+under BIST, and a BIST run can restart while ``bist_done`` still shows the
+last one. The top does neither: the collector sends one drain per slice and
+job, and the BIST sequencer ignores the done flags for 15 cycles after a
+start and lets ``bist_start`` fall only once every slice is done.
+
+``verif/equiv/mutant_equiv.py`` reads the slice flat in function mode
+(``scan_en`` at 0), with each macro as ports whose read word is a free
+input. ``make verif-mutant-job`` proves with PDR that the original slice
+keeps ``verif/equiv/slice_job_invariant.sv`` under the rules: no record in
+either input FIFO, no walk and no probe while the slice clears, drains or
+runs BIST, and no BIST engine running without ``bist_en``. Its other terms
+tie the slice's state to the rules cycle by cycle, so that the whole is
+inductive. Each mutant proof then joins the original and the mutant on the
+names of their registers and ports (Yosys ``equiv_make``). The mutant reads
+the original's value at each register, both share every macro word, and one
+assertion holds every register, output port and macro pin of the mutant to
+the original's. Enable flip-flops are first turned into plain flip-flops with
+a multiplexer, so that a register that holds its value holds the original's.
+The invariant is assumed of the original in every cycle, and the assertion
+is proved by k-induction of depth 4 on smtbmc with Yices. No sum in these proofs is wider
+than 16 bits.
+
+Survivor 11 makes ``run`` ignore the clear and the drain. ``run`` gates only
+the walk issue, the record take and the read of the picked bank, and under
+the invariant the FIFOs and the walk queue are empty during the clear and
+the drain, so the mutant takes the same steps. For this proof the probe's
+decision (``other_key`` and ``replace``) is cut to free inputs. That keeps
+the key compare out of the solver, and it only widens what the slice can do.
+
+Survivor 13 holds the chip enable of the key macro of bank 3 high. The macro
+then returns a defined word after a cycle in which the original leaves it
+off, where the kit's model returns an unknown one, and it takes extra
+accesses. In the proof the mutant reads a word of its own from that macro
+after each such cycle and, outside BIST, wherever the metadata word read
+with it has a free type (0). ``read_line``, ``p3_stored`` and
+``last_result`` load a read word in every cycle, so they are not compared.
+Seven facts tie their two copies together where the slice uses them, for
+example that a probe in P2 sees the same key in both or a free line, and
+they are proved with the rest. The proof shows that the slice uses neither
+kind of word.
+
+The extra accesses write the write slot's key to the slot's line in every
+cycle without a read, to every line during the clear, and zero to word 0 in
+the first cycle of a BIST run. ``verif/equiv/key_shadow.sv`` keeps a copy of
+each key macro that takes every write as the macro would with ``ce_in`` at
+1, and compares it with the macro at each read of the design. A key may
+differ only on a line whose metadata type is free, and never under BIST.
+``make verif-mutant-bench`` builds the top bench with this shadow beside all
+32 banks and the rules at all eight slices, and runs the twelve runs of
+``make top-runs``. Every run passes its own checks, and no rule or shadow
+fails:
+
+==========================================  ============  ================
+Count over the twelve runs                  All banks     Slice 7, bank 3
+==========================================  ============  ================
+key macro reads of the design               2,740,077     85,450
+reads of a free line with another key       444,027       11,308
+extra writes with ``ce_in`` at 1            36,305,489    1,134,758
+extra writes that changed a key             270,043       8,246
+==========================================  ============  ================
+
+Wherever the design read a key that an extra write had changed, the line was
+free. The
+rules saw 33,982 records, 834 drains, 1,024 starts and 931,132 cycles with
+``bist_start`` high over the eight slices.
+
+Each target writes its run into a folder under ``build/verif_mutants``
+(``slice_job``, ``probe_run``, ``key_ce`` and ``bench``):
+
+========================  ==============================================  ==================  ======  ======
+Target                    What it shows                                   Engine              Result  Time
+========================  ==============================================  ==================  ======  ======
+``verif-mutant-job``      the invariant holds from reset                  abc pdr             pass    6 s
+``verif-mutant-probe``    survivor 11 equal at every register, port and   smtbmc yices,       pass    13 min
+                          macro pin (24,589 bits)                         k-induction, 4
+``verif-mutant-keyce``    survivor 13: no word read after a cycle         smtbmc yices,       pass    12 min
+                          without chip enable, or of a free line, is      k-induction, 4
+                          used (23,307 bits compared)
+``verif-mutant-bench``    rules at 8 slices, shadows at 32 banks, in 12   Verilator           pass    7 min
+                          runs
+========================  ==============================================  ==================  ======  ======
+
+Each has a case that must fail, and each does:
+
+=============================  ==============================================================  ================================
+Case                           Bad input                                                       Result
+=============================  ==============================================================  ================================
+``verif-mutant-job-case``      records allowed during the clear                                invariant fails at step 5
+``verif-mutant-job-reach``     none: the invariant is replaced by "no probe in P3", then by    a probe at step 267 and a drain
+                               "no drain sent", search to depth 290                            at step 265, so the rules block
+                                                                                               neither
+``verif-mutant-probe-case``    records allowed during the clear, mutant 11 without the         differs at step 7: a start and a
+                               invariant, search to depth 20                                   record in one cycle, and the
+                                                                                               mutant takes the record during
+                                                                                               the clear
+``verif-mutant-keyce-case``    drain allowed at any time, key macro of bank 0, without the     differs at step 9: a line read
+                               invariant, search to depth 20                                   while BIST holds the macro off
+                                                                                               is queued
+``verif-mutant-bench-case``    a copy of ``ce_job.sv`` that does not wait for the cleared      record outside the ingest window
+                               flags, and the shadow with ``+shadow_strict``                   at 194 ns in slice 1, and a key
+                                                                                               differing on a free line at
+                                                                                               21,358 ns in ``reset_other``
+=============================  ==============================================================  ================================
+
+The proofs ran on one thread each, with ``make verif-mutant-probe`` and
+``make verif-mutant-keyce`` side by side, and the bench was built on one
+thread in 5.5 min. The following stays unchecked:
+
+- The extra writes of survivor 13 are checked only over the bench's twelve
+  runs, not proved. A proof would need the forwarding window's coherence with
+  the macros, which no proof of the project states yet.
+- The rules are checked in simulation at every slice of the top bench, not
+  proved for the top.
+- The proofs cover one slice with the mutant's change in that slice. The
+  draw puts survivor 11 in slice 6 and survivor 13 in slice 7, which are
+  copies of the same module, and the other slices see only the ports.
+- Resets after the opening one are argued, not proved.
+- The mutant proofs assume the invariant in the three reset cycles too,
+  where it only narrows the start state of registers that the reset clears.
+- Neither mutant was run again through ``signoff run``.

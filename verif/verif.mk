@@ -390,3 +390,168 @@ verif-collect-pick-case:
 	@if grep -q '^EQUIV FAIL: collect_pick_scan: not proved' $(VERIF_PICK_DIR)/scan_free.log; then \
 	  echo "collect pick case: the proof fails with scan_en free, as it must: PASS"; \
 	else echo "collect pick case: unexpected result: FAIL"; exit 1; fi
+
+.PHONY: verif-mutant-job verif-mutant-job-case verif-mutant-job-reach verif-mutant-probe verif-mutant-probe-case \
+	verif-mutant-keyce verif-mutant-keyce-case verif-mutant-bench verif-mutant-bench-case
+
+# Top mutants 11 and 13 on one slice. The slice port rules of the top
+# (verif/equiv/slice_rules.sv) are the environment of every proof here, and
+# verif-mutant-bench checks them at every slice of the top bench.
+# verif/equiv/mutant_equiv.py reads the slice flat, in function mode, with
+# each macro's read word as a free input. verif-mutant-job proves with PDR
+# that the original slice keeps verif/equiv/slice_job_invariant.sv from three
+# cycles after a reset on. Each mutant proof then joins the original and the
+# mutant on the names of their registers and ports: the mutant reads the
+# original's value at each register, the two share every macro word, and one
+# assertion holds every register, output port and macro pin of the mutant
+# to the original's, with the invariant taken as an assumption.
+VERIF_MUTANT_DIR := build/verif_mutants
+VERIF_MUTANT = timeout 4000 python3 verif/equiv/mutant_equiv.py --files $(VERIF_SLICE_FILES) --hold scan_en=0 --timeout 3600
+VERIF_MUTANT_STATE := clearing draining start_q drain_q in_valid_q in_end_q u_ingress.end_held \
+	'u_ingress.gen_input[0].u_fifo.count' 'u_ingress.gen_input[1].u_fifo.count' u_probe.u_walk.count \
+	u_probe.p1_valid u_probe.p2_valid u_probe.p3_valid bist_q u_mbist.running
+VERIF_MUTANT_JOB := --invariant-module verif/equiv/slice_job_invariant.sv
+
+# Report a run that must find a counterexample, and fail unless it did
+# Arguments: name, log
+verif_mutant_judge_case = grep -E 'summary|DONE|^MUTANT' $(2); \
+	if grep -q '^MUTANT FAIL: $(1): a counterexample is reachable' $(2); then \
+	  echo "$(1): a counterexample is found, as it must be: PASS"; else echo "$(1): unexpected result: FAIL"; exit 1; fi
+
+# SBY runs PDR with ABC's anytime schedule, which is meant for many outputs.
+# These proofs have one, and the extra -l turns the schedule off again.
+verif-mutant-job:
+	$(VERIF_MUTANT) --name slice_job --single --expose $(VERIF_MUTANT_STATE) $(VERIF_MUTANT_JOB) --engine "abc pdr -l" \
+	  --out $(VERIF_MUTANT_DIR)/slice_job
+
+# Show the invariant failing when records may come during the clear
+verif-mutant-job-case:
+	@mkdir -p $(VERIF_MUTANT_DIR)
+	@$(VERIF_MUTANT) --name slice_job_records --single --expose $(VERIF_MUTANT_STATE) $(VERIF_MUTANT_JOB) \
+	  --rule RECORD_RULE=0 --engine "abc pdr -l" --out $(VERIF_MUTANT_DIR)/slice_job_records \
+	  > $(VERIF_MUTANT_DIR)/slice_job_records.log 2>&1; \
+	  $(call verif_mutant_judge_case,slice_job_records,$(VERIF_MUTANT_DIR)/slice_job_records.log)
+
+# Show that the rules block neither a probe nor the drain: a search to
+# depth 290 must find a probe in P3 and a drain sent, both after the clear
+# of 256 cycles. A whole drain takes over a thousand cycles more, which is
+# too deep to search.
+VERIF_MUTANT_REACH := --single --bmc 290 --bmc-engine "abc bmc3"
+
+verif-mutant-job-reach:
+	@mkdir -p $(VERIF_MUTANT_DIR)
+	@$(VERIF_MUTANT) --name slice_job_probe $(VERIF_MUTANT_REACH) --expose u_probe.p3_valid \
+	  --invariant '!exposed_u_probe_p3_valid' --out $(VERIF_MUTANT_DIR)/slice_job_probe \
+	  > $(VERIF_MUTANT_DIR)/slice_job_probe.log 2>&1; \
+	  $(call verif_mutant_judge_case,slice_job_probe,$(VERIF_MUTANT_DIR)/slice_job_probe.log)
+	@$(VERIF_MUTANT) --name slice_job_drain $(VERIF_MUTANT_REACH) --invariant '!rules_drain_sent' \
+	  --out $(VERIF_MUTANT_DIR)/slice_job_drain > $(VERIF_MUTANT_DIR)/slice_job_drain.log 2>&1; \
+	  $(call verif_mutant_judge_case,slice_job_drain,$(VERIF_MUTANT_DIR)/slice_job_drain.log)
+
+# Mutant 11 (ce_slice.sv:147): the probe runs while the slice clears or
+# drains. The invariant keeps both FIFOs and the walk queue empty then, so
+# the walk issue, the record take and the read of the picked bank, which
+# run gates, do not change. The probe's decision (other_key, replace) is cut
+# to free inputs, which keeps the key compare out of the proof and only
+# widens what the slice can do.
+VERIF_MUTANT_PROBE := --change run --state-only --cut u_probe.other_key u_probe.replace
+
+verif-mutant-probe: verif-mutant-job
+	$(VERIF_MUTANT) --name probe_run $(VERIF_MUTANT_PROBE) --expose $(VERIF_MUTANT_STATE) $(VERIF_MUTANT_JOB) \
+	  --engine "smtbmc yices" --depth 4 --out $(VERIF_MUTANT_DIR)/probe_run
+
+# Show the mutant differing, without the invariant, when records may come
+# during the clear
+verif-mutant-probe-case:
+	@mkdir -p $(VERIF_MUTANT_DIR)
+	@$(VERIF_MUTANT) --name probe_run_records $(VERIF_MUTANT_PROBE) --rule RECORD_RULE=0 --bmc 20 \
+	  --out $(VERIF_MUTANT_DIR)/probe_run_records > $(VERIF_MUTANT_DIR)/probe_run_records.log 2>&1; \
+	  $(call verif_mutant_judge_case,probe_run_records,$(VERIF_MUTANT_DIR)/probe_run_records.log)
+
+# Mutant 13 (ce_sram.sv:28): the key macro of bank 3 is always enabled.
+# The mutant's copy reads a word of its own from that macro after each cycle
+# in which the original leaves the macro off and, outside BIST, where the
+# metadata word read with it has a free type. read_line, p3_stored and
+# last_result load a read word in every cycle, so they are not compared.
+# The facts below tie their two copies together where the slice uses them,
+# and are proved with the rest. That the extra writes leave every key of a
+# line that is not free as it was is checked by verif-mutant-bench, not
+# proved.
+VERIF_MUTANT_PAIR := pair_u_probe
+VERIF_MUTANT_KEY := --state-only --blacklist u_probe.read_line u_probe.p3_stored u_probe.last_result
+VERIF_MUTANT_FACTS := --pair u_probe.read_line u_probe.p3_stored u_probe.last_result --fact \
+	"!((exposed_u_probe_p1_valid || exposed_u_drain_read_valid) && exposed_u_probe_read_bank == 2'd3) || (free_read_enabled && !free_read_bist)" \
+	"$(VERIF_MUTANT_PAIR)_read_line_gold[255:128] == $(VERIF_MUTANT_PAIR)_read_line_gate[255:128]" \
+	"!(exposed_u_probe_p2_valid || exposed_u_drain_line_valid) || $(VERIF_MUTANT_PAIR)_read_line_gold[127:0] == $(VERIF_MUTANT_PAIR)_read_line_gate[127:0] || $(VERIF_MUTANT_PAIR)_read_line_gold[191:184] == 8'h00" \
+	"$(VERIF_MUTANT_PAIR)_p3_stored_gold[255:128] == $(VERIF_MUTANT_PAIR)_p3_stored_gate[255:128]" \
+	"!exposed_u_probe_p3_valid || $(VERIF_MUTANT_PAIR)_p3_stored_gold[127:0] == $(VERIF_MUTANT_PAIR)_p3_stored_gate[127:0] || $(VERIF_MUTANT_PAIR)_p3_stored_gold[191:184] == 8'h00" \
+	"!exposed_u_probe_p3_use_last || $(VERIF_MUTANT_PAIR)_last_result_gold == $(VERIF_MUTANT_PAIR)_last_result_gate" \
+	"!exposed_u_mbist_check || (free_read_enabled && free_read_bist)"
+VERIF_MUTANT_KEY_STATE := $(VERIF_MUTANT_STATE) u_probe.read_bank u_drain.read_valid u_drain.line_valid u_probe.p3_use_last \
+	u_mbist.check
+
+verif-mutant-keyce: verif-mutant-job
+	$(VERIF_MUTANT) --name key_ce $(VERIF_MUTANT_KEY) --free-read 'gen_bank[3].u_bank.u_key.u_ram' \
+	  --free-line 'gen_bank[3].u_bank.u_meta.u_ram' --expose $(VERIF_MUTANT_KEY_STATE) $(VERIF_MUTANT_JOB) \
+	  $(VERIF_MUTANT_FACTS) --engine "smtbmc yices" --depth 4 --out $(VERIF_MUTANT_DIR)/key_ce
+
+# Show the comparison failing, without the invariant, when the drain may
+# come at any time: it can then run while BIST or the clear holds the key
+# macros off, and it queues a word read then. Bank 0 is taken because the
+# drain reads it first.
+verif-mutant-keyce-case:
+	@mkdir -p $(VERIF_MUTANT_DIR)
+	@$(VERIF_MUTANT) --name key_ce_drain $(VERIF_MUTANT_KEY) --free-read 'gen_bank[0].u_bank.u_key.u_ram' \
+	  --free-line 'gen_bank[0].u_bank.u_meta.u_ram' --rule DRAIN_RULE=0 --bmc 20 \
+	  --out $(VERIF_MUTANT_DIR)/key_ce_drain > $(VERIF_MUTANT_DIR)/key_ce_drain.log 2>&1; \
+	  $(call verif_mutant_judge_case,key_ce_drain,$(VERIF_MUTANT_DIR)/key_ce_drain.log)
+
+# Run every run of the top bench with the slice port rules at each slice and
+# a key macro that is always on beside each bank (verif/equiv/key_shadow.sv)
+VERIF_MUTANT_BENCH := $(VERIF_MUTANT_DIR)/bench
+VERIF_MUTANT_CHECKS := verif/equiv/slice_rules.sv verif/equiv/slice_rules_bind.sv verif/equiv/key_shadow.sv \
+	verif/equiv/key_shadow_bind.sv
+
+# Run the bench binary of a folder on given runs and judge each log
+# Arguments: bench folder, log folder, runs, extra plusargs
+define verif_mutant_bench_runs
+	@mkdir -p $(2)
+	@failed=0; for run in $(3); do \
+	  args=$$(echo "$$run" | sed 's/^/+/; s/,/ +/g'); \
+	  timeout 1800 $(1)/obj/Vnaturalist_ce_tb $$args $(4) +period_ns=1 > $(2)/$$run.log 2>&1; \
+	  rules=$$(grep -c '^slice rules: .* checked$$' $(2)/$$run.log); \
+	  shadows=$$(grep -c '^key shadow: .* changed a key$$' $(2)/$$run.log); \
+	  broken=$$(grep -cE '^slice rules: .* at [0-9]|^key shadow: .* at [0-9]' $(2)/$$run.log); \
+	  if grep -q '^BENCH PASS' $(2)/$$run.log && ! grep -q 'BENCH FAIL' $(2)/$$run.log && \
+	      [ $$rules -eq 8 ] && [ $$shadows -eq 32 ] && [ $$broken -eq 0 ]; then result=PASS; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-40s %s slices, %s banks, %s broken: %s\n" "$$run" $$rules $$shadows $$broken $$result; \
+	done; echo "$$failed failed"; echo $$failed > $(2)/failed
+endef
+
+verif-mutant-bench:
+	$(MAKE) --no-print-directory top-bench TB_TOP_DIR=$(VERIF_MUTANT_BENCH) TB_TOP_SOURCES="tb/naturalist_ce_tb.sv $(VERIF_MUTANT_CHECKS)"
+	$(call verif_mutant_bench_runs,$(VERIF_MUTANT_BENCH),$(VERIF_MUTANT_BENCH)/logs,$(TOP_RUNS),)
+	@if [ "$$(cat $(VERIF_MUTANT_BENCH)/logs/failed)" = 0 ]; then \
+	  echo "mutant bench: slice port rules and key shadows hold in every run: PASS"; \
+	else echo "mutant bench: FAIL"; exit 1; fi
+
+# Show both checks failing: a job controller that stops waiting for the
+# slices' cleared flags sends records during the clear, and a shadow that
+# takes no excuse for a free line differs at the first probe of a line that
+# the clear of a second job freed
+VERIF_MUTANT_BENCH_CASE := $(VERIF_MUTANT_DIR)/bench_case
+verif-mutant-bench-case:
+	@mkdir -p $(VERIF_MUTANT_BENCH_CASE)/rtl
+	@test -x $(VERIF_MUTANT_BENCH)/obj/Vnaturalist_ce_tb || $(MAKE) --no-print-directory verif-mutant-bench
+	sed "s/end else if (cleared == 8'hFF) begin/end else begin/" rtl/top/ce_job.sv > $(VERIF_MUTANT_BENCH_CASE)/rtl/ce_job.sv
+	@if cmp -s rtl/top/ce_job.sv $(VERIF_MUTANT_BENCH_CASE)/rtl/ce_job.sv; then echo "mutant bench case: ce_job.sv not changed: FAIL"; exit 1; fi
+	$(MAKE) --no-print-directory top-bench TB_TOP_DIR=$(VERIF_MUTANT_BENCH_CASE) TB_TOP_SOURCES="tb/naturalist_ce_tb.sv $(VERIF_MUTANT_CHECKS)" \
+	  TB_TOP_RTL="$(filter-out rtl/top/ce_job.sv,$(wildcard rtl/lib/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)) $(VERIF_MUTANT_BENCH_CASE)/rtl/ce_job.sv"
+	$(call verif_mutant_bench_runs,$(VERIF_MUTANT_BENCH_CASE),$(VERIF_MUTANT_BENCH_CASE)/logs,test=workload,)
+	$(call verif_mutant_bench_runs,$(VERIF_MUTANT_BENCH),$(VERIF_MUTANT_BENCH_CASE)/strict,test=reset_other,+shadow_strict)
+	@grep -m 1 '^slice rules: .* at [0-9]' $(VERIF_MUTANT_BENCH_CASE)/logs/test=workload.log || true
+	@grep -m 1 '^key shadow: .* at [0-9]' $(VERIF_MUTANT_BENCH_CASE)/strict/test=reset_other.log || true
+	@if grep -q '^slice rules: .*record outside the ingest window' $(VERIF_MUTANT_BENCH_CASE)/logs/test=workload.log && \
+	    grep -q '^key shadow: .* type 00, bist 0 at' $(VERIF_MUTANT_BENCH_CASE)/strict/test=reset_other.log; then \
+	  echo "mutant bench case: both checks fail as they must: PASS"; else echo "mutant bench case: unexpected result: FAIL"; exit 1; fi

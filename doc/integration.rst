@@ -97,10 +97,11 @@ inside the slices and are timed from the macro's typical-only view with a
 
 The sign-off command does not compare a Liberty view with its layout. The
 project's check across the hierarchy is ``make flat-timing``, which times
-the top's netlist over the slices' netlists and SPEF. On run
-``naturalist_ce_route_2`` it read -99.7 ps of setup and -48.2 ps of hold,
-both inside the slices, the hold at the SRAM pins (an estimate). It has not
-been run against the hand-off views.
+the top's netlist over the slices' netlists and SPEF. On the final top of
+run ``naturalist_ce_route_5`` it read +0.8 ps of hold at FF in every mode
+and -27.5 ps of setup at SS on five scan inputs where a slice chain enters
+the next slice (-99.7 ps and -48.2 ps in run ``naturalist_ce_route_2``). It
+has not been run against the hand-off views.
 
 Clocks
 ------
@@ -125,26 +126,28 @@ TAP is not in use, except during a BIST run (see Memory BIST).
 All three clock pins are at the southwest corner. The block's own tree
 carries ``clk`` from its pin to the eight slices over an H-tree, and
 ``hclk`` over a trunk beside it, so that in shift the register port is
-clocked with the core. Measured at SS on the extracted layout (``make
-flat-clock``, run ``naturalist_ce_route_2``):
+clocked with the core. Measured on the extracted layout of the final top
+(``make flat-clock``, run ``naturalist_ce_route_5``):
 
-==================================================  ==============  ========================
-Figure, ``clk``                                     SS              TT, FF
-==================================================  ==============  ========================
-pin to the slices' mean register arrival            652.1 ps        not measured
-pin to the latest register or macro clock pin       800.2 ps        not measured
-spread over slice registers and macro clock pins    185.9 ps        not measured
-spread of the eight slice clock pins                8.6 ps          not measured
-==================================================  ==============  ========================
+==================================================  ==============  ==============
+Figure, ``clk``                                     SS              FF
+==================================================  ==============  ==============
+pin to the slices' mean register arrival            592.8 ps        410.8 ps
+pin to the latest register or macro clock pin       622.7 ps        436.0 ps
+spread over slice registers and macro clock pins    63.9 ps         44.6 ps
+spread of the eight slice clock pins                2.9 ps          1.8 ps
+top registers at slice ports, about the mean        -15.5..+19.4    -20.5..+7.4
+==================================================  ==============  ==============
 
 The macro clock pins are part of these figures, and their delays rest on
-the macro's typical-only view, so they are estimates. The limit is 600 ps of
-insertion and 100 ps of spread, both missed (see Open items).
+the macro's typical-only view, so they are estimates. TT was not measured.
+The limit is 600 ps of insertion at SS, which the latest register misses
+by 22.7 ps, and 100 ps of spread, which is met (see Open items).
 
 Balance your tree to the ``clk`` pin, with the block's insertion taken from
 the Liberty view. A chip register that exchanges data with the record
 ports should be clocked about the mean register arrival after the pin
-(652.1 ps at SS in run ``naturalist_ce_route_2``) to use the budgets as
+(592.8 ps at SS in run ``naturalist_ce_route_5``) to use the budgets as
 they stand. Clocked at the pin instead, it gains that insertion on the
 record inputs' setup and loses it on the record output's, and the inputs
 then need that much more hold delay. The Liberty arcs show both. ``hclk``
@@ -185,7 +188,10 @@ The block has one supply, VDD, and one ground, VSS, on its M8 and M9 grid,
 with its supply pins on M9. Place bumps at 50 um pitch for each rail, VDD
 and VSS 25 um apart, over the M9 straps. The block's share of the static IR
 drop was computed with its feed points at those places, so if your bump map
-differs, the drop must be computed again.
+differs, the drop must be computed again. With VDD and VSS alternating on
+one 50 um array instead, the top's drop rises from 1.45% to 1.93% on VDD
+and from 1.29% to 1.67% on VSS, over its 1.8% share on VDD (run
+``naturalist_ce_bumps_1``).
 
 The specification allows 3% static drop on each rail at 1.25 times the
 larger of the sustained workload and all 64 macros in BIST at 3 mW each.
@@ -199,7 +205,7 @@ Load                                             Power       Current      Source
 sustained workload                               110 mW      157 mA       plan estimate
 all 64 macros in BIST, with tree and registers   250 mW      357 mA       plan estimate
 design point, 1.25 x the larger                  310 mW      443 mA       plan estimate
-judged by sign-off, workload activity plus       527.9 mW    754 mA       run ``naturalist_ce_route_2``
+judged by sign-off, workload activity plus       524.4 mW    749 mA       run ``naturalist_ce_route_5``
 3 mW on each macro
 one slice, judged the same way                   63.0 mW     90 mA        run ``ce_slice_route_6``
 ===============================================  ==========  ===========  ============================
@@ -210,8 +216,8 @@ load itself, and the levels share it because their drops add:
 ==============================================  =========  ======================================
 Level                                           Share      Measured
 ==============================================  =========  ======================================
-top grid, bumps to the slices' supply pins      1.8%       5.93% on VDD, 5.18% on VSS, a miss
-                                                           (``naturalist_ce_route_2``)
+top grid, bumps to the slices' supply pins      1.8%       1.45% on VDD, 1.29% on VSS
+                                                           (``naturalist_ce_route_5``)
 slice grid, M6 pins to cells and macros         0.6%       0.345% on VDD, 0.350% on VSS
                                                            (``ce_slice_route_6``)
 total                                           2.4%
@@ -233,9 +239,9 @@ order. A lockup latch (DLLx1) ends each segment that feeds another clock
 domain or partition, and a scan flip-flop of the top beside the pin drives
 ``scan_out[k]``.
 
-The chains of run ``naturalist_ce_route_2`` hold 26,710 to 26,720
+The chains of run ``naturalist_ce_route_5`` hold 26,714 to 26,724
 flip-flops each (traced through the final netlists of that run and of
-``ce_slice_route_3``). One load therefore takes 26,720 shift cycles, 0.27 ms
+``ce_slice_route_6``). One load therefore takes 26,724 shift cycles, 0.27 ms
 at 100 MHz. ``scan_in`` is timed from ``hclk``, since each chain starts
 with the register port's flip-flops, and ``scan_out`` from ``clk``.
 
@@ -351,35 +357,31 @@ Verification of the netlists
 ``make signoff`` runs before the hand-off, simulates the final netlists: scan
 shift through every chain of the slice and of the top through the slices,
 memory BIST from the TAP on the top with every macro clean and with one
-faulty macro, and the four-state reset checks. On the netlists of run
-``naturalist_ce_route_2`` (with ``ce_slice_route_3``) 15 of 16 targets
-passed, and the four-state check with the resets released one after
-another failed. The hand-off README says whether the simulations read the
-same databases as the hand-off.
+faulty macro, and the four-state reset checks. On the final netlists of
+run ``naturalist_ce_route_5`` with ``ce_slice_route_6`` all 19 targets
+passed, the four-state check with the resets released one after another
+included. The hand-off README says whether the simulations read the same
+databases as the hand-off.
 
 Open items
 ----------
 
 Each miss stands in the project's pending list with its figure.
 
-- The block is not signed off. The top misses routed setup (-81.1 ps at SS)
-  and hold (-34.9 ps at FF in func, -84.1 ps at SS in shift), port skew,
-  clock slew, output slew at the southwest pins, static IR drop, the
-  router's seven markers with one short, and DRC on the grid's stacked vias
-  (run ``naturalist_ce_route_2``). The slice is signed off (run
-  ``ce_slice_route_6``); the top built on its final views (run
-  ``naturalist_ce_route_5``) has not yet been through sign-off.
-- The clock insertion exceeds 600 ps and the spread exceeds 100 ps, the
-  top's static drop exceeds its share, and its hold buffers exceed 10% of
-  cell area (11.81%, run ``naturalist_ce_route_2``).
-- The top of run ``naturalist_ce_route_2`` was built against the slice's
-  early abstract, whose obstructions end 0.684 um below the final one's.
+- The top is not signed off. Its sign-off run on the final database of run
+  ``naturalist_ce_route_5`` passed every check but slew, where 6 pins read
+  up to 0.453 ns at SS against 0.32 ns. The slice is signed off (run
+  ``ce_slice_route_6``).
+- The clock insertion at SS reaches 622.7 ps at the latest slice register
+  against 600 ps. The spread (63.9 ps) and the top registers' balance are
+  within their limits.
+- Flat timing misses setup by 27.5 ps at SS in func, capture and bist on
+  five scan inputs where a slice chain enters the next slice. The paths are
+  unused with ``scan_en`` low, and shift setup passes with 1,445 ps.
+- The block's IR drop holds for the bump map above. On one 50 um array with
+  the rails alternating, the top's VDD drop is 1.93%, over its 1.8% share.
 - The SRAM macros are empty cells in the GDS, and their timing and power
   rest on a typical-only view, so every macro-path, insertion and power
   figure is an estimate.
 - The Liberty views have not been compared with flat timing of the same
-  layouts, and the clock insertion is measured at SS only.
-- The four-state simulation of the top netlist of run
-  ``naturalist_ce_route_2`` with the resets released one after another
-  read ``irq`` unknown. The register port was changed for it since, and the
-  final netlist has not been simulated again.
+  layouts, and the clock insertion is measured at SS and FF only.

@@ -128,11 +128,56 @@ again::
     eco: repaired slow setup WNS 10.3 ps, hold WNS 17.5 ps (estimated wires on changed nets)
     eco: repaired fast setup WNS 166.6 ps, hold WNS 9.0 ps (estimated wires on changed nets)
 
-The ECO's detailed route stopped once on DRT-1231 (a pin without an access
-point, ``u_stream_in_0.pin_data[149]`` SE, on a cell that the ECO had not
-touched), and ``scripts/eco_run.sh`` started it again. The second try was
-killed for memory (below), so the ECO, the threshold swap and their final
-database and sign-off do not exist.
+The ECO's detailed route, which kept the wires of the nets that the repair
+had not touched, stopped on DRT-1231 (a pin without an access point) in
+three tries, in the router's third pass each time, and each time on a
+different flip-flop pin whose net the ECO had not changed:
+``u_stream_in_0.pin_data[149]`` SE, ``u_hash_0.out_data[100]`` SE and
+``u_hash_1.stage1_data[247]`` D. ``scripts/eco_run.sh`` routes a listed pin's
+net anew in the next try, and a net routed anew never stopped the router.
+The pins had their wires from the first route, and the router stopped when
+a later pass ripped up such a wire. The reading taken here is that the
+router keeps no access point for a pin that an old wire reaches, so the
+failure lies in the router rather than in the placement. The router's
+source was not read to confirm it. The slice's ECO showed the same, on
+untouched cells, in ``ce_slice_route_6``.
+
+The top's ECO therefore routes every signal net anew from its guides
+(``ECO_REROUTE_ALL``, commit 6c10870), after the same repair. That try
+finished in 1 h 34 min (1 h 30 min in the router, 20.9 GB at its peak) with
+no marker::
+
+    eco: 1768 cells added, resized or moved
+    eco: 64777 nets to reroute
+    [INFO DRT-0199]   Number of violations = 32138.    (pass 0)
+    [INFO DRT-0199]   Number of violations = 5024.
+    [INFO DRT-0199]   Number of violations = 3882.
+    [INFO DRT-0199]   Number of violations = 133.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.       (pass 7)
+
+The threshold swap that follows (``make top-eco-vt``) read the ECO'd top on
+its own extraction and swapped 15 cells to SLVT::
+
+    eco_vt: routed slow setup WNS -2.9 ps TNS -2.9 ps, hold WNS 9.9 ps
+    eco_vt: routed fast setup WNS 147.0 ps TNS 0.0 ps, hold WNS 0.8 ps
+    eco_vt: 15 cells swapped to SLVT (L 3 R 12)
+    eco_vt: final slow setup WNS 1.0 ps TNS 0.0 ps, hold WNS 9.9 ps
+    eco_vt: final fast setup WNS 147.0 ps TNS 0.0 ps, hold WNS 0.8 ps
+
+The final database (``make top-final``, 10 min) holds 8,532 hold buffers,
+5.08% of the top's own cell area (limit 10%), and 9.0% SLVT cells (``make
+top-measure``). Its flow report reads 1.34% of static drop on VDD.
+
+.. image:: naturalist_ce_route_5_routed.png
+   :width: 480
+
+The picture shows the final top's own wires from M1 to M7
+(``scripts/top_layout_picture.py``): the spine's logic between the slice
+rows and the M7 supply pairs (red) over each slice, whose own layout is
+left out.
 
 The routed top before its ECO
 -----------------------------
@@ -198,3 +243,89 @@ repairs; its run on this database was killed in its second try, for memory,
 while the flat clock measurement and this sign-off run shared the machine
 with it, so no ECO'd top exists yet. DRC, the RTL-level checks and the
 final-netlist simulations were not run on this database.
+
+Sign-off of the final top
+-------------------------
+
+The ECO'd final top went through every sign-off check (``signoff run
+signoff/naturalist_ce.toml`` with the final slice views, ``-j 10
+--record``, 72 minutes, nearly all of it in drc) at commit 77fa2c1::
+
+    SIGNOFF FAIL naturalist_ce (not signed off): 26 passed; failed: drc, slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+drc and slack failed only on seven pending rows that nothing matched any
+more (setup at SS, hold at FF, SS and TT, and the DRC rules M4.S.2, M6.W.2
+and M7.W.2), and those rows are now removed. The one open item is slew.
+
+=============  =====================================================================
+Check          Figure on the final top
+=============  =====================================================================
+slack          setup +1.0 ps at SS (``u_stream_in_1.skid_valid`` into
+               ``u_hash_1.stage1_row``), hold +0.8 ps at FF and +9.9 ps at SS,
+               in every mode; shift setup +1,445 ps
+electrical     6 pins over 0.32 ns at SS, up to 0.453 ns at
+               ``tck_root_branch_3/A`` (open)
+clocks         clock slew 51.6 ps at TT (0 of 17,571 pins over), port skew 13.7 ps
+               on ``clk`` at SS (limit 50)
+drc            0 markers in judged rules on 766 of 3,828 windows; 459,702
+               markers in 18 rules that stock blocks break too
+lvs, routing   no short, no open, no router marker
+ir             1.45% on VDD and 1.29% on VSS against 1.8%
+power          524.4 mW at TT on the workload run, 504.3 mW of it in the slices
+bench          17 of 17 runs, 2,000 records per 1,000 cycles
+coverage       98.9% lines, 94.3% branches
+mutants        27 of 30 (survivors 11, 13 and 16, as in ``runs/mutants.rst``)
+               and 17 of 20 on the control draw
+gatesim,       24 of 24 gate-level runs; the final netlist equals the
+equiv, rtl     synthesised one with ``scan_en`` low
+levels, goals  the slice's run passes on the same GDS; the workload goals met
+=============  =====================================================================
+
+The six slew pins are the input of the TCK trunk's branch buffer at the end
+of its longest wire, which the ECO does not repair since it is a clock net,
+the inputs of three long-wire buffers, and both ends of one AO21x1 net. The
+ECO judged its repair on estimated wires, and routing every net anew left
+these over the limit. Fixing them needs another routed ECO, which was not
+run.
+
+Own checks on the final top
+---------------------------
+
+``make top-measure``: 8,532 hold buffers, 5.08% of the top's own cell area
+(11.81% in ``naturalist_ce_route_2``), and 9.0% SLVT cells.
+
+``make flat-clock`` with the final slice's netlist and parasitics::
+
+    flat_timing: RESULT clock slow insertion max 622.7 mean 592.8 ps (limit 600 at slow, plan 540) (sign-off)
+    flat_timing: RESULT clock slow spread of slice register and macro clock pins 63.9 ps (limit 100, plan 95) (sign-off)
+    flat_timing: RESULT clock slow 11016 top registers at slice ports -15.5 to +19.4 ps about the slices' mean (limit 30) (sign-off)
+    flat_timing: RESULT clock fast insertion max 436.0 mean 410.8 ps (limit 600 at slow, plan 540) (sign-off)
+
+The insertion misses 600 ps by 22.7 ps, as before the ECO, and the spread
+and the top registers' balance stay within their limits.
+
+``make flat-timing`` fails on setup at SS in func, capture and bist,
+-27.5 ps on 5 endpoints; hold passes in every mode (+0.8 ps at FF) and shift
+setup too (+1,445.1 ps). Every failing endpoint is the first scan
+flip-flop's SI of a slice chain, fed from the previous slice's lockup latch
+over the top's wire::
+
+    u_slice_5/gen_bank[2].u_bank/slot_value[124]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1545.0 1572.5  -27.5 (VIOLATED)
+    u_slice_0/gen_bank[2].u_bank/slot_value[124]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1550.4 1563.1  -12.8 (VIOLATED)
+    u_slice_5/gen_bank[0].u_bank/slot_value[118]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L) 1523.0 1535.5  -12.5 (VIOLATED)
+
+The latch opens on the falling edge, so at 1 GHz the path has half a cycle,
+and the receiving slice's own hold buffers on its ``scan_in`` take 128 ps
+of it. The kit's scan flip-flop keeps a setup check on SI that no SE value
+turns off, so the path is timed in every mode, although with ``scan_en``
+low the flip-flop takes D. The top's sign-off, which times the slices by
+their Liberty views, passes these paths. The miss stays listed; no
+exception was added.
+
+``make verif-all VERIF_SLICE_STAGE=final VERIF_TOP_STAGE=final`` passes all
+19 targets on the final netlists of this run and of ``ce_slice_route_6``:
+scan shift through the four top chains of 26,714 to 26,724 flip-flops and
+the four slice chains, memory BIST from the TAP with every macro clean and
+with one faulty macro reported alone, and the four-state reset checks,
+including the top with its resets released one after another (``irq``
+unknown from 548 ns in ``naturalist_ce_route_2``).

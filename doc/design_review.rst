@@ -122,13 +122,12 @@ carries the case.
      - LVT first, BUFx12f trunk buffers (SLVT allowed for clock buffers),
        double-width and double-spacing rule on trunk and H-tree. Budget
        320 ps at the top and 220 ps in a slice.
-     - slice share: ``ce_slice_route_3``, 209.6 ps at SS from the slice pin
-       to the registers' mean (182.2 ps in ``ce_slice_route_2``). Top share:
-       ``naturalist_ce_route_2``, 530.6 to 532.7 ps to the slice pins on
-       placement estimates at SS; on the routed top the slice registers and
-       macros are reached in 652.1 ps on average and 800.2 ps at worst
-       (``make flat-clock``)
-     - slice passed, top misses
+     - slice share: ``ce_slice_route_6``, 184.8 ps at SS from the slice pin
+       to the registers' mean. Whole tree: ``make flat-clock`` on the final
+       top of ``naturalist_ce_route_5``, 592.8 ps on average and 622.7 ps at
+       worst to the slice registers and macros at SS (800.2 ps in
+       ``naturalist_ce_route_2``)
+     - slice passed, top misses by 22.7 ps
    * - R9
      - The slice has at least 9,000 scan flip-flops, so its cells take about
        4,700 um2 rather than 3,600 um2, and the planned outline starts above
@@ -149,14 +148,11 @@ carries the case.
      - Macro clock pins 0 to 25 ps ahead of the slice mean, each bank on its
        own repeater chain aimed at 12 ps. Hold buffers on the macro inputs
        and the scan links, within the hold-buffer limit.
-     - ``ce_slice_eco_2``: the clock tree measurement, hold at FF in
-       every mode and the hold-buffer share
-     - misses, narrowly: after the routed ECO retuned the chains, the SRAM
-       clocks lead by -5.4 to +15.5 ps (bank 1 trails by 5 ps) and hold at
-       FF misses by 3.3 ps on two register endpoints, none of them an SRAM
-       pin; hold buffers 8.61% of cell area pass. Before the ECO
-       (``ce_slice_route_3``) the chains trailed by 97 to 144 ps and hold
-       missed by 47.6 ps on 187 SRAM pins
+     - ``ce_slice_route_6``: ``make slice-measure`` and the slice's sign-off
+       run, hold at FF in every mode and the hold-buffer share
+     - passes: SRAM clocks 10.5 to 23.7 ps ahead of the mean, hold +3.3 ps
+       at FF, hold buffers 8.28% (in ``ce_slice_eco_2`` bank 1 trailed by
+       5 ps and hold missed by 3.3 ps)
    * - C1
      - A window entry leaves at the end of the cycle that writes its line.
        A probe of another key for the same line issued one cycle before that
@@ -197,13 +193,12 @@ carries the case.
      - medium
      - Flip-flops within 35 ps of the slice mean, so the span is
        35 + 20 + 35 = 90 ps. The macro lead of R10 lies inside it.
-     - slice share: ``ce_slice_route_3``, registers -33.0 to +50.5 ps about
-       the mean at SS (-56.4 to +45.6 ps in ``ce_slice_route_2``). The span
-       across slices: slice pins within 2.1 ps on placement estimates
-       (``naturalist_ce_route_2``), 8.6 ps apart after routing; over every
-       slice register and macro clock pin of the routed top the spread is
-       185.9 ps at SS (``make flat-clock``)
-     - slice and span miss
+     - slice share: ``ce_slice_route_6``, registers -32.3 to +23.5 ps about
+       the mean at SS. The span across slices: slice pins within 2.9 ps, and
+       63.9 ps over every slice register and macro clock pin of the final
+       top of ``naturalist_ce_route_5`` at SS (``make flat-clock``; 185.9 ps
+       in ``naturalist_ce_route_2``)
+     - passes
    * - C5
      - The bump map puts each rail on a 50 um grid of its own and moves
        VSS 25 um in both directions, so the VDD bump at (21.4, 17.0) um and
@@ -244,18 +239,14 @@ carries the case.
 The testbench runs are the runs listed for each level's testbench, on RTL,
 and every one of them passes. The message model and the
 probe-loop model pass, and each fails on the plan's earlier rule for C1, C2
-and C3. The slice rows rest on the routed slice of ``ce_slice_route_3``,
+and C3. The slice rows rest on the routed slice of ``ce_slice_route_6``,
 whose timing on macro paths is an estimate from the SRAM's typical view.
 
-In short, R1 to R7, R9 and C1 to C3 are covered by runs that pass. R10 is
-covered by a run that still misses narrowly: bank 1's SRAM clocks trail by
-5 ps and hold misses by 3.3 ps on two register endpoints, while its hold
-buffers pass at 8.61% (``ce_slice_eco_2``; -47.6 ps on 187 SRAM pins before
-the ECO). R8 passes in the slice (209.6 ps) and misses
-at the top, where the routed top reaches the slice registers and macros in
-800.2 ps at worst; C4 misses in the slice (up to 48.7 ps from the mean at SS, ``ce_slice_eco_2``) and
-across the slices (185.9 ps), both measured on the routed top of
-``naturalist_ce_route_2`` by ``make flat-clock``.
+In short, R1 to R7, R9, R10, C1 to C4 and C6 are covered by runs that
+pass. R8 passes in the slice (184.8 ps) and misses at the top, where the
+final top of ``naturalist_ce_route_5`` reaches the slice registers and
+macros in 622.7 ps at worst (``make flat-clock``). C5 stays open with its
+measured figure.
 
 C5 and C6 come from a review of the redesigned top clock tree and power
 grid. C6 is closed in the plan, and C5 stays open with its measured figure.

@@ -369,8 +369,8 @@ Open items
 Each miss stands in the project's pending list with its figure.
 
 - The top is not signed off. Its sign-off run on the final database of run
-  ``naturalist_ce_route_5`` passed every check but slew, where 6 pins read
-  up to 0.453 ns at SS against 0.32 ns. The slice is signed off (run
+  ``naturalist_ce_route_5`` ended ``SIGNOFF OPEN``: every check passed but
+  slew, where 6 pins read up to 0.453 ns at SS against 0.32 ns. The slice is signed off (run
   ``ce_slice_route_6``).
 - The clock insertion at SS reaches 622.7 ps at the latest slice register
   against 600 ps. The spread (63.9 ps) and the top registers' balance are

@@ -22,7 +22,7 @@ committed.
 Level               Layout run                   Layout commit    Sign-off
 ==================  ===========================  ===============  =============================
 ``ce_slice``        ``ce_slice_route_6``         90bd415          SIGNOFF PASS, 28 checks
-``naturalist_ce``   ``naturalist_ce_route_5``    6c10870          not signed off: slew open
+``naturalist_ce``   ``naturalist_ce_route_5``    6c10870          SIGNOFF OPEN, 28 checks
 ==================  ===========================  ===============  =============================
 
 What was run
@@ -30,9 +30,8 @@ What was run
 
 Each level was built stage by stage, and each stage's database was kept.
 The slice's sign-off run passed every check. The top's sign-off run on its
-final database passed 26 checks and left slew open at 6 pins, besides seven
-pending rows that nothing matched any more and that are now removed
-(``runs/naturalist_ce_route_5.rst``). On the final netlists of both runs,
+final database ended ``SIGNOFF OPEN``: 28 checks passed and slew is open at
+6 pins (``runs/naturalist_ce_route_5.rst``). On the final netlists of both runs,
 ``make verif-all`` passed all 19 targets: scan shift through every chain,
 memory BIST from the TAP with every macro clean and with one faulty macro,
 and the four-state reset checks. ``make top-measure`` and ``make

@@ -255,7 +255,12 @@ signoff/naturalist_ce.toml`` with the final slice views, ``-j 10
 
 drc and slack failed only on seven pending rows that nothing matched any
 more (setup at SS, hold at FF, SS and TT, and the DRC rules M4.S.2, M6.W.2
-and M7.W.2), and those rows are now removed. The one open item is slew.
+and M7.W.2). With those rows removed (commit 8e30ab1), a second run of the
+same database and views (71 minutes) ended::
+
+    SIGNOFF OPEN naturalist_ce (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The one open item is slew. The figures below are the same in both runs.
 
 =============  =====================================================================
 Check          Figure on the final top

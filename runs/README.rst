@@ -68,4 +68,5 @@ parasitics. Its global-route figure is the first line of the stalled repair.
 
 The power trials ``naturalist_ce_grid_1`` (top grids on a placed top) and
 ``naturalist_ce_bumps_1`` (an alternating bump map on the routed top)
-judge static IR drop only and have no row here.
+judge static IR drop only and have no row here, and neither has the
+unfinished slew trial ``naturalist_ce_split_1``.

@@ -45,8 +45,10 @@ ended with 770 markers::
 
     [INFO DRT-0199]   Number of violations = 770.
 
-The route was still running when the work stopped, so this trial has no
-routed database, no slew figure and no timing. The stage is not part of
+The second pass stood at 639 markers halfway through, 20 minutes in, when
+the route was stopped for the end of the working session, so this trial
+has no routed database, no slew figure and no timing. Routing ten nets
+this way costs as much per pass as routing the whole top. The stage is not part of
 ``make`` yet. Not known: whether the later passes clear the markers, and
 whether the router stops on DRT-1231 here as in the ECOs that kept the
 untouched wires.

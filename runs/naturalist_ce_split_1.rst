@@ -46,7 +46,7 @@ ended with 770 markers::
     [INFO DRT-0199]   Number of violations = 770.
 
 The second pass stood at 639 markers halfway through, 20 minutes in, when
-the route was stopped for the end of the working session, so this trial
+the route was stopped with the rest of the work, so this trial
 has no routed database, no slew figure and no timing. Routing ten nets
 this way costs as much per pass as routing the whole top. The stage is not part of
 ``make`` yet. Not known: whether the later passes clear the markers, and

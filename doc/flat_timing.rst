@@ -32,6 +32,8 @@ Target                 What it does
                        net that the netlist lacks
 ``flat-clock-case``    shows the clock check failing on a top netlist without
                        slice 7
+``flat-scan-case``     shows the scan input proof failing on a scan cell whose
+                       next state uses SI with SE at 0
 =====================  ==========================================================
 
 Each session takes about 25 minutes on one thread and 12 GB, and most of it
@@ -66,6 +68,28 @@ violating endpoints for each mode, and the ten worst paths with their start
 and end points. The full paths of each clock group are in
 ``setup_paths.txt`` or ``hold_paths.txt``, and the endpoints in
 ``setup_endpoints.txt`` or ``hold_endpoints.txt``.
+
+Scan inputs outside shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's scan flip-flops carry SI setup and hold checks without a
+condition on SE. In func, capture and bist the constraints hold
+``scan_en`` at 0, yet OpenSTA still times the half-cycle path from a
+slice's last lockup latch over the top's wire into the next slice's first
+SI, which carries the slice's 128 ps of ``scan_in`` hold buffers. That path
+missed setup by 27.5 ps at SS on five endpoints (run
+``naturalist_ce_route_5``) although it cannot change what the flip-flop
+captures.
+
+In every mode but shift, the check therefore sets false the paths to the
+SI pin of each scan flip-flop whose SE is at constant 0 after case
+analysis, and prints how many it set and how many it kept. The exception
+rests on two facts that each session proves before it applies it.
+``scripts/scan_si_proof.py`` evaluates the ``next_state`` function of
+every scan cell in the corner's Liberty files with SE at 0 for every value
+of the other inputs and fails unless SI never changes the result, and
+OpenSTA's constant propagation gives SE as 0 at each flip-flop that the
+exception names. Shift mode times every SI path.
 
 ``flat-clock`` measures every register and macro clock pin in the slices from
 the ``clk`` pin, each at the midpoint of its early and late arrival, as

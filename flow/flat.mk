@@ -26,7 +26,7 @@ FLAT_RUN := $(FLAT_WORK)/$(if $(FLAT_DEVELOPMENT),development,signoff)
 FLAT_IN := $(FLAT_RUN)/inputs
 FLAT_SLICE_FILES := ce_slice.v ce_slice_slow.spef ce_slice_fast.spef
 
-.PHONY: flat-inputs flat-timing flat-clock flat-timing-case flat-clock-case
+.PHONY: flat-inputs flat-timing flat-clock flat-timing-case flat-clock-case flat-scan-case
 
 # Copy the slice and top files, refusing views older than the final slice
 # A frozen copy of a slice, whose files were copied in any order, is read
@@ -116,3 +116,5 @@ flat-timing-case: flat-inputs
 	bash tests/cases/flat_timing/run.sh timing $(FLAT_IN) $(FLAT_WORK)/cases
 flat-clock-case: flat-inputs
 	bash tests/cases/flat_timing/run.sh clock $(FLAT_IN) $(FLAT_WORK)/cases
+flat-scan-case:
+	bash tests/cases/scan_si_proof/run.sh $(FLAT_WORK)/cases/scan_si_proof

@@ -162,6 +162,39 @@ read_checked "read constraints/naturalist_ce_$mode.sdc" {
 }
 set_propagated_clock [all_clocks]
 
+# Set false the scan input checks of flip-flops whose SE is held at 0
+# The kit times SI setup and hold whatever SE is, so in the modes that
+# hold scan_en at 0 the half-cycle path from a slice's lockup latch into
+# the next slice's first SI is timed, although with SE at 0 the flip-flop
+# takes D alone (scripts/scan_si_proof.py proves it from each scan cell's
+# Liberty function). Shift mode times every SI path.
+if {$mode ne "shift"} {
+    if {[catch {exec python3 scripts/scan_si_proof.py {*}$libraries} proof]} {
+        puts $proof
+        error "flat_timing: the scan input proof failed"
+    }
+    set si_pins {}
+    set kept 0
+    foreach line [split $proof \n] {
+        if {![regexp {^scan_si_proof: proved (\S+),} $line -> master]} {
+            continue
+        }
+        foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+            set name [get_full_name $cell]
+            if {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "0"} {
+                lappend si_pins [get_pins $name/SI]
+            } else {
+                incr kept
+            }
+        }
+    }
+    if {![llength $si_pins]} {
+        error "flat_timing: no scan flip-flop with SE held at 0 in $mode"
+    }
+    set_false_path -to $si_pins
+    puts "flat_timing: SI checks set false at [llength $si_pins] scan flip-flops with SE held at 0, $kept others kept"
+}
+
 # Report slack
 # Setup is judged at the slow corner and hold at the fast one, each in a
 # session of its own, as sign-off does.

@@ -81,14 +81,20 @@ ci-top:
 # the final-netlist simulations beside the top's sign-off. Every step runs
 # even after a failure, and the target fails at the end, listing the steps
 # that failed.
+# A run takes longer than a working session on this machine. One that was
+# stopped goes on with SIGNOFF_RESUME=1, which keeps the step list and the
+# top's results, so that every stage whose inputs are unchanged stands.
 SIGNOFF_LOG ?= build/signoff/steps.txt
+SIGNOFF_RESUME ?=
 signoff_step = start=$$(date +%s); if $(2); then result=PASS; else result=FAIL; failed="$$failed $(1)"; fi; \
 	echo "$(1) $$result $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_LOG)
 .PHONY: signoff signoff-slice-checks signoff-flat
 signoff:
-	@mkdir -p $(dir $(SIGNOFF_LOG)); rm -f $(SIGNOFF_LOG); failed=""; \
+	@mkdir -p $(dir $(SIGNOFF_LOG)); failed=""; \
+	if [ -z "$(SIGNOFF_RESUME)" ]; then rm -f $(SIGNOFF_LOG); fi; \
+	echo "start $$(git rev-parse --short HEAD) $$(date -u +%FT%TZ)$(if $(SIGNOFF_RESUME), resumed)" | tee -a $(SIGNOFF_LOG); \
 	$(call signoff_step,slice-flow,$(MAKE) slice-final slice-views); \
-	$(call signoff_step,slice-checks-and-top-flow,$(MAKE) -k -j2 signoff-slice-checks top-flow); \
+	$(call signoff_step,slice-checks-and-top-flow,$(MAKE) -k -j2 signoff-slice-checks top-flow $(if $(SIGNOFF_RESUME),TOP_FLOW_CLEAN=)); \
 	$(call signoff_step,top-signoff-flat-verif,$(MAKE) -k -j3 top-signoff signoff-flat verif-all VERIF_SLICE_STAGE=final VERIF_TOP_STAGE=final); \
 	$(call signoff_step,top-measure,$(MAKE) top-measure); \
 	$(call signoff_step,ir-power,python3 scripts/ir_power_check.py --slice build/signoff/ce_slice --top build/signoff/naturalist_ce); \

@@ -127,8 +127,12 @@ top-picture:
 	openroad -python -exit scripts/top_picture.py --odb $(TOP_WORK)/placed.odb --png $(TOP_WORK)/placed.png
 
 # Run the top from a clean start to its GDS, with the placed checks
+# TOP_FLOW_CLEAN set empty keeps the results of a stopped run.
+TOP_FLOW_CLEAN ?= 1
 top-flow:
-	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_FLOORPLAN) $(TOP_WORK)/routed.odb
+	if [ -n "$(TOP_FLOW_CLEAN)" ]; then \
+	  rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_FLOORPLAN) $(TOP_WORK)/routed.odb; \
+	fi
 	$(MAKE) top-place
 	$(MAKE) top-check
 	$(MAKE) top-early
@@ -183,16 +187,37 @@ $(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb $(STAMPS)/top_eco.sum
 .PHONY: top-eco
 top-eco: $(TOP_WORK)/eco.odb
 
-# Swap the cells of paths that still miss setup to SLVT, which keeps the
-# routed wires, on the ECO's extracted parasitics
-STAMP_INPUTS_top_vt = flow/common/eco_vt.tcl flow/common/eco.tcl $(TOP_ROUTE_INPUTS)
-$(TOP_WORK)/eco_vt.odb: $(TOP_WORK)/eco.odb $(STAMPS)/top_vt.sum
+# Put a repeater halfway along each long net whose routed slew the ECO,
+# which judged its repair on estimated wires, left over or near the limit,
+# and route every net anew from its guide (run naturalist_ce_split_2). The
+# margin covers the other nets, whose wires the new route moves too.
+TOP_SPLIT_MARGIN ?= 0.1
+STAMP_INPUTS_top_split = flow/common/eco_split.tcl flow/common/eco.tcl $(TOP_ROUTE_INPUTS)
+$(TOP_WORK)/eco_split.odb: $(TOP_WORK)/eco.odb $(STAMPS)/top_split.sum
 	$(TOP_ORFS) vars
-	rm -f $(TOP_WORK)/eco.spef
+	rm -f $(TOP_WORK)/eco.spef $@
 	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco.odb ECO_SPEF=$(TOP_WORK)/eco.spef \
-	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco.tcl > $(TOP_WORK)/eco_vt_extract.log 2>&1
+	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco.tcl > $(TOP_WORK)/eco_split_extract.log 2>&1
 	test -f $(TOP_WORK)/eco.spef
 	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco.odb ECO_SPEF=$(TOP_WORK)/eco.spef ECO_OUT=$@ \
+	  ECO_SPLIT_MARGIN=$(TOP_SPLIT_MARGIN) ECO_REROUTE_ALL=1 \
+	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco_split.tcl > $(TOP_WORK)/eco_split.log 2>&1
+	grep '^eco_split:' $(TOP_WORK)/eco_split.log
+	test -f $@
+
+.PHONY: top-eco-split
+top-eco-split: $(TOP_WORK)/eco_split.odb
+
+# Swap the cells of paths that still miss setup to SLVT, which keeps the
+# routed wires, on the extracted parasitics of the split stage
+STAMP_INPUTS_top_vt = flow/common/eco_vt.tcl flow/common/eco.tcl $(TOP_ROUTE_INPUTS)
+$(TOP_WORK)/eco_vt.odb: $(TOP_WORK)/eco_split.odb $(STAMPS)/top_vt.sum
+	$(TOP_ORFS) vars
+	rm -f $(TOP_WORK)/eco_split.spef
+	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco_split.odb ECO_SPEF=$(TOP_WORK)/eco_split.spef \
+	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco.tcl > $(TOP_WORK)/eco_vt_extract.log 2>&1
+	test -f $(TOP_WORK)/eco_split.spef
+	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco_split.odb ECO_SPEF=$(TOP_WORK)/eco_split.spef ECO_OUT=$@ \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco_vt.tcl 2>&1 | tee $(TOP_WORK)/eco_vt.log | grep '^eco_vt:'
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb

@@ -1,7 +1,11 @@
 # Repeaters on long routed nets
 # Run under openroad with ECO_VARS, ECO_IN, ECO_SPEF (the extraction of
-# ECO_IN's wires) and ECO_OUT from the project's root. Only the nets that
-# get a repeater are routed again; every other wire stays.
+# ECO_IN's wires) and ECO_OUT from the project's root.
+# ECO_SPLIT_MARGIN (a fraction, 0 by default) splits every net whose routed
+# slew comes within that share of the design's limit, since routing again
+# moves other wires too. With ECO_REROUTE_ALL set, every signal net is
+# routed anew from its guide, as in the routed ECO (flow/common/eco.tcl);
+# else only the nets that get a repeater are routed again.
 
 # Read both corners and the routed layout
 source $::env(ECO_VARS)
@@ -23,7 +27,13 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
-# List the pins over their slew limit
+# List the pins over their slew limit, less the margin
+# The SDC's design limit is in ps; the listing lowers it by the margin.
+set margin [expr {[info exists ::env(ECO_SPLIT_MARGIN)] ? $::env(ECO_SPLIT_MARGIN) : 0.0}]
+if {$margin > 0} {
+    set_max_transition [expr {320.0 * (1.0 - $margin)}] [current_design]
+    puts [format "eco_split: listing against %.0f ps (limit 320 ps less %.0f%%)" [expr {320.0 * (1.0 - $margin)}] [expr {100.0 * $margin}]]
+}
 proc slew_violations {tag} {
     set report [file join $::work eco_split_$tag.drv]
     report_check_types -max_slew -violators > $report
@@ -181,6 +191,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A route that keeps untouched wires took 47 minutes a pass over the
+# whole top at four threads and stood at 639 markers in its second pass
+# (trial naturalist_ce_split_1); routing every net anew from its guide
+# finished clean in the routed ECO.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -188,7 +209,14 @@ dict for {name net} $nets {
 }
 puts "eco_split: [dict size $nets] nets to reroute"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_split_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_split_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router writes its last markers; a database with any is not written.
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    puts "eco_split: the route left markers, see $drc_report"
+    exit 1
+}
 
 # Fill the rows again and connect the supplies
 filler_placement $::env(FILL_CELLS)

@@ -79,7 +79,7 @@
       "+test=order +seed=1",
       "+test=backpressure +seed=1",
       "+test=regs +seed=1",
-      "+test=bist +seed=1 +fault_macro=53",
+      "+test=bist +seed=1 +fault_macro=53 +disturb_bank=0",
       "+test=control +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_other +seed=1",

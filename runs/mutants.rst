@@ -269,8 +269,8 @@ that slice's macro is faulty, and the bench makes one macro faulty.
 
 The three survivors of the control draw are 95 (``ce_hash.sv:91``, a hold
 term of the hash pipeline of input 1), 98 (``ce_ingress.sv:92``, the bank
-pick of slice 0) and 105 (``ce_mbist.sv:74``, the address step of slice 2).
-They were not worked through, and the control bar is met at 17 of 20.
+pick of slice 0) and 105 (``ce_mbist.sv:74``, the ``running`` flag of
+slice 2). They are worked through in the last section.
 
 Survivors 11, 13 and 16
 -----------------------
@@ -488,3 +488,123 @@ thread in 5.5 min. The following stays unchecked:
 - The mutant proofs assume the invariant in the three reset cycles too,
   where it only narrows the start state of registers that the reset clears.
 - Neither mutant was run again through ``signoff run``.
+
+Control survivors 95, 98 and 105
+--------------------------------
+
+The control draw of the last sign-off run left three survivors,
+with the bar met at 17 of 20: 95 in the hash unit of input 1, 98 in the
+ingress of slice 0 and 105 in the BIST engine of slice 2. Each was worked
+through against the interface specification and repeated on a copy of that
+run's mutated netlist, once for each of the twelve bench runs. To see whether a
+change can reach the ports at all, the same change was also written by hand
+into a copy of its module, so that every instance carries it, and the bench
+was built on that copy with the RTL assertions on.
+
+Survivor 95 sets ``stage3_valid`` to 1 in the hold term of ``ce_hash``
+(line 91). The pipeline of input 1 then also stops when its front slot is
+empty and the crossbar holds it. The crossbar holds an empty slot in the
+cycle after a record that carried ``tlast``, and when the slot is a bubble
+whose record flag and bucket are left over from the last record and that
+bucket's slice has no credit on the bus. The input then takes no slot until a
+credit comes back, its skid register fills and ``s1_axis_tready`` falls. No
+slot is lost, repeated or reordered, so only the cycles in which tready is
+high change. The specification states when tready may be high and a
+throughput of 1,980 records per 1,000 cycles with both inputs valid in every
+cycle, but no cycle in which tready must be high. With tvalid high in every
+cycle, a left-over record flag needs a cycle in which the input delivered
+nothing, which happens only after the engine has already held the input, so
+the throughput rule does not show the change either. The ``workload`` run
+reads 2,000 records per 1,000 cycles with and without the mutant. Only the
+``backpressure`` run moves: its job ends at 30,490 ns instead of 30,456 ns
+with the mutant, and at 30,518 ns with the change in both hash units.
+
+Survivor 98 drops ``!pick_one`` from the first term of the bank decode in
+``ce_ingress`` (line 92). When slice 0 takes the head of input FIFO 1 while
+the head of FIFO 0 is open in another bank, that bank is read as well. The
+word is not used, because the read register takes the issued bank. The extra
+read keeps a waiting write of that bank from landing in that cycle. The write
+lands in the next cycle, when its due flag holds the bank, which is still
+inside the life of its window entry (``FWD_DEPTH`` 4). The held cycle can
+change the order in which the two FIFOs are served, and with it the stall
+count. The specification leaves free which line of its window a key takes and
+which keys are turned away (Output rules), and it gives no value for
+``STALLS*`` or ``JOB_CYCLES``. The plan states that a bank sequence 0, 1, 2,
+3, 0 runs without a stall (Posted writes), but under such a rotation the bank
+that is read by mistake never holds a waiting write, so a stall check of that
+sequence would not show the mutant. With the mutant in slice 0 alone, no
+line of the twelve logs changes. With the change in every slice, the twelve
+runs pass and the bank's slot assertions hold. The ``workload`` stall
+counts move (slice 0 from 11 to 12, slice 4 from 12 to 16) and the rate stays
+at 2,000.
+
+Survivor 105 keeps ``running`` of the BIST engine of slice 2 from falling at
+the end of the last March element (``ce_mbist.sv:74``). The other registers
+follow the March as before, so ``bist_done`` and the fail flags rise in the
+same cycles as in the design. Until ``bist_start`` falls, about ten cycles
+later, the engine goes on reading and writing zero words from address 0
+upward and compares them with zero. The specification fixes the sequence as
+March C- (Memory BIST), so a fault that March C- cannot detect must leave its
+macro's fail bit clear. With the bench's memory model every word is zero at
+the end of the March and reads back as zero, so the fail bits do not change.
+A ``+fault_macro`` fault in every slice does not help, because its flag is
+set during the March itself.
+
+A deceptive read-destructive fault shows the mutant. A read of an all-zero
+word returns it correctly and then sets bit 0 of the stored word. March C-
+writes every word that it has read as zero before reading it again, except
+in its last element, whose flipped words are never read, so the design
+reports such a macro as passing. The mutant reads address 0 once more and
+reports it as failing. A copy of the memory model with this fault in the key
+macro of bank B of every slice (``+disturb_bank=B``) was used with the
+unchanged bench and its ``bist`` run, with ``+fault_macro=53`` as in the
+design file:
+
+=====================================  =======================  ==============================================  =======
+Design                                 Run                      Result                                          CPU
+=====================================  =======================  ==============================================  =======
+design                                 ``disturb_bank=0``       pass, macro 53 alone                            3.4 s
+design                                 ``disturb_bank=3``       pass, macro 53 alone                            3.6 s
+mutated netlist, no mutant             ``disturb_bank=0``       pass                                            2.9 s
+mutated netlist, mutant 105            ``disturb_bank=0``       fail bits 0020000000010000, bit 16 too          3.8 s
+``ce_mbist`` changed in every slice    ``disturb_bank=0``       bits 0, 8, 16 to 56 too                         3.9 s
+``ce_mbist`` changed in every slice    ``disturb_bank=3``       bits 6, 14, 22 to 62 too                        3.8 s
+=====================================  =======================  ==============================================  =======
+
+The memory model now carries this fault behind ``+disturb_bank=B``, and the
+``bist`` run of the bench takes ``+disturb_bank=0``. The bench's check,
+which expects exactly the fail bits of ``+fault_macro``, needed no change,
+and ``make top-runs`` passes all twelve runs with it (35.7 s of processor
+time in all, the ``bist`` run 3.7 s). Note that after a BIST run the faulty
+macros hold the key word 1 on every line, and the clear writes only
+metadata, so such a word is read only on a free line. A record with the key
+0 in the faulty bank would be corrupted, so the ``bist`` run must not send
+one.
+
+==========  ============================================  ==========================================  =====================================
+Survivor    Change at the ports                           Check                                       Run that shows it
+==========  ============================================  ==========================================  =====================================
+95          ``s1_axis_tready`` low for more cycles after  none, the specification fixes no cycle of   ``backpressure``, job ends 34 ns
+            a gap on input 1                              tready                                      later and passes
+98          service order in slice 0 and its stall count  none, line choice and stall counts are      ``workload`` with the change in every
+                                                          free                                        slice, stall counts move and it passes
+105         none with a fault-free model; a macro with a  ``bist`` with a read-destructive fault     mutant 105 with the model copy, bit 16
+            read-destructive fault reads as failing       (``+disturb_bank=0``)                       reported
+==========  ============================================  ==========================================  =====================================
+
+Before the model change, ``make top-runs`` on the design passed all twelve
+runs in 30.6 s of processor time. On the
+copied mutated netlist the twelve runs took 25.6 s without a mutant, 31.9 s
+with mutant 95 and 32.7 s with mutant 98, and all passed. The module copies
+with the change in every instance (``rtl95``, ``rtl98``, ``rtl105``) and the
+design with the model copy (``rtl_disturb``) each sit in their own folder of
+the build directory. The following was not done:
+
+- SIGNOFF_FUNCTION_RUN
+- Survivors 95 and 98 are argued and simulated, not proved. For 95 a proof
+  would show that the slots leaving the hash unit are the same sequence as in
+  the design and that each extra hold ends once a credit returns. For 98 it
+  would show, under the slice rules, that the bank's slot rules still hold,
+  so every probe still sees the line's latest value.
+- The bench's run puts the fault in the key macro of bank 0 alone, so it
+  shows extra reads only where they reach that macro.

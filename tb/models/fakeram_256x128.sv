@@ -11,6 +11,7 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
   bit           faulty;
+  bit           disturbed;
 
   // Drop escapes and spaces from a hierarchical name
   // RTL and flattened netlists then name a macro alike, for example
@@ -50,6 +51,28 @@ module fakeram_256x128 (
     end
   end
 
+  // Pick the disturbed macros
+  // With +disturb_bank=B, the key macro of bank B of every slice has a
+  // deceptive read-destructive fault: a read of an all-zero word returns
+  // it correctly and then sets bit 0 of the stored word. March C- never
+  // reads a word again after such a read without writing it first.
+  initial begin : pick_disturb
+    int    bank;
+    string here;
+    string wanted;
+    disturbed = 0;
+    if ($value$plusargs("disturb_bank=%d", bank)) begin
+      here = plain_path($sformatf("%m"));
+      wanted = $sformatf("gen_bank[%0d].u_bank.u_key.u_ram.pick_disturb", bank);
+      if (here.len() >= wanted.len()) begin
+        disturbed = here.substr(here.len() - wanted.len(), here.len() - 1) == wanted;
+      end
+      if (disturbed) begin
+        $display("fakeram_256x128: %s sets bit 0 of an all-zero word when it is read", here);
+      end
+    end
+  end
+
   // Read the old word and store the new one on the same edge
   // As in the kit's model, with its write corrected: an unknown write
   // enable or address spoils the whole array, and a cycle without chip
@@ -62,6 +85,8 @@ module fakeram_256x128 (
         end
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
+      end else if (disturbed && mem[addr_in] == '0) begin
+        mem[addr_in] <= 128'd1;
       end
       rd_out <= (faulty && mem[addr_in] == '1) ? {mem[addr_in][127:1], 1'b0} : mem[addr_in];
     end else begin

@@ -98,10 +98,11 @@ inside the slices and are timed from the macro's typical-only view with a
 The sign-off command does not compare a Liberty view with its layout. The
 project's check across the hierarchy is ``make flat-timing``, which times
 the top's netlist over the slices' netlists and SPEF. On the final top of
-run ``naturalist_ce_route_5`` it read +0.8 ps of hold at FF in every mode
-and -27.5 ps of setup at SS on five scan inputs where a slice chain enters
-the next slice (-99.7 ps and -48.2 ps in run ``naturalist_ce_route_2``). It
-has not been run against the hand-off views.
+run ``naturalist_ce_split_2`` it read +5.5 ps of setup at SS and +0.3 ps of
+hold at FF in func, capture and bist, and +1,451.7 ps and +8.8 ps in shift.
+Outside shift it sets false the scan inputs of flip-flops whose scan enable
+is held at 0, which the kit times whatever the enable. It has not been run
+against the hand-off views.
 
 Clocks
 ------
@@ -127,27 +128,27 @@ All three clock pins are at the southwest corner. The block's own tree
 carries ``clk`` from its pin to the eight slices over an H-tree, and
 ``hclk`` over a trunk beside it, so that in shift the register port is
 clocked with the core. Measured on the extracted layout of the final top
-(``make flat-clock``, run ``naturalist_ce_route_5``):
+(``make flat-clock``, run ``naturalist_ce_split_2``):
 
 ==================================================  ==============  ==============
 Figure, ``clk``                                     SS              FF
 ==================================================  ==============  ==============
-pin to the slices' mean register arrival            592.8 ps        410.8 ps
-pin to the latest register or macro clock pin       622.7 ps        436.0 ps
-spread over slice registers and macro clock pins    63.9 ps         44.6 ps
-spread of the eight slice clock pins                2.9 ps          1.8 ps
-top registers at slice ports, about the mean        -15.5..+19.4    -20.5..+7.4
+pin to the slices' mean register arrival            591.8 ps        410.0 ps
+pin to the latest register or macro clock pin       620.8 ps        434.4 ps
+spread over slice registers and macro clock pins    61.8 ps         43.5 ps
+spread of the eight slice clock pins                0.9 ps          0.9 ps
+top registers at slice ports, about the mean        -16.2..+19.1    -20.5..+9.0
 ==================================================  ==============  ==============
 
 The macro clock pins are part of these figures, and their delays rest on
 the macro's typical-only view, so they are estimates. TT was not measured.
 The limit is 600 ps of insertion at SS, which the latest register misses
-by 22.7 ps, and 100 ps of spread, which is met (see Open items).
+by 20.8 ps, and 100 ps of spread, which is met (see Open items).
 
 Balance your tree to the ``clk`` pin, with the block's insertion taken from
 the Liberty view. A chip register that exchanges data with the record
 ports should be clocked about the mean register arrival after the pin
-(592.8 ps at SS in run ``naturalist_ce_route_5``) to use the budgets as
+(591.8 ps at SS in run ``naturalist_ce_split_2``) to use the budgets as
 they stand. Clocked at the pin instead, it gains that insertion on the
 record inputs' setup and loses it on the record output's, and the inputs
 then need that much more hold delay. The Liberty arcs show both. ``hclk``
@@ -205,7 +206,7 @@ Load                                             Power       Current      Source
 sustained workload                               110 mW      157 mA       plan estimate
 all 64 macros in BIST, with tree and registers   250 mW      357 mA       plan estimate
 design point, 1.25 x the larger                  310 mW      443 mA       plan estimate
-judged by sign-off, workload activity plus       524.4 mW    749 mA       run ``naturalist_ce_route_5``
+judged by sign-off, workload activity plus       524.4 mW    749 mA       run ``naturalist_ce_split_2``
 3 mW on each macro
 one slice, judged the same way                   63.0 mW     90 mA        run ``ce_slice_route_6``
 ===============================================  ==========  ===========  ============================
@@ -217,7 +218,7 @@ load itself, and the levels share it because their drops add:
 Level                                           Share      Measured
 ==============================================  =========  ======================================
 top grid, bumps to the slices' supply pins      1.8%       1.45% on VDD, 1.29% on VSS
-                                                           (``naturalist_ce_route_5``)
+                                                           (``naturalist_ce_split_2``)
 slice grid, M6 pins to cells and macros         0.6%       0.345% on VDD, 0.350% on VSS
                                                            (``ce_slice_route_6``)
 total                                           2.4%
@@ -239,7 +240,7 @@ order. A lockup latch (DLLx1) ends each segment that feeds another clock
 domain or partition, and a scan flip-flop of the top beside the pin drives
 ``scan_out[k]``.
 
-The chains of run ``naturalist_ce_route_5`` hold 26,714 to 26,724
+The chains of run ``naturalist_ce_split_2`` hold 26,714 to 26,724
 flip-flops each (traced through the final netlists of that run and of
 ``ce_slice_route_6``). One load therefore takes 26,724 shift cycles, 0.27 ms
 at 100 MHz. ``scan_in`` is timed from ``hclk``, since each chain starts
@@ -358,7 +359,7 @@ Verification of the netlists
 shift through every chain of the slice and of the top through the slices,
 memory BIST from the TAP on the top with every macro clean and with one
 faulty macro, and the four-state reset checks. On the final netlists of
-run ``naturalist_ce_route_5`` with ``ce_slice_route_6`` all 19 targets
+run ``naturalist_ce_split_2`` with ``ce_slice_route_6`` all 19 targets
 passed, the four-state check with the resets released one after another
 included. The hand-off README says whether the simulations read the same
 databases as the hand-off.
@@ -368,16 +369,12 @@ Open items
 
 Each miss stands in the project's pending list with its figure.
 
-- The top is not signed off. Its sign-off run on the final database of run
-  ``naturalist_ce_route_5`` ended ``SIGNOFF OPEN``: every check passed but
-  slew, where 6 pins read up to 0.453 ns at SS against 0.32 ns. The slice is signed off (run
-  ``ce_slice_route_6``).
-- The clock insertion at SS reaches 622.7 ps at the latest slice register
-  against 600 ps. The spread (63.9 ps) and the top registers' balance are
+- Both levels are signed off (runs ``ce_slice_route_6`` and
+  ``naturalist_ce_split_2``), but hold at FF on the top has only 0.1 ps of
+  margin, on a path from the hash unit of input 1 to the crossbar.
+- The clock insertion at SS reaches 620.8 ps at the latest slice register
+  against 600 ps. The spread (61.8 ps) and the top registers' balance are
   within their limits.
-- Flat timing misses setup by 27.5 ps at SS in func, capture and bist on
-  five scan inputs where a slice chain enters the next slice. The paths are
-  unused with ``scan_en`` low, and shift setup passes with 1,445 ps.
 - The block's IR drop holds for the bump map above. On one 50 um array with
   the rails alternating, the top's VDD drop is 1.93%, over its 1.8% share.
 - The SRAM macros are empty cells in the GDS, and their timing and power

@@ -22,16 +22,18 @@ committed.
 Level               Layout run                   Layout commit    Sign-off
 ==================  ===========================  ===============  =============================
 ``ce_slice``        ``ce_slice_route_6``         90bd415          SIGNOFF PASS, 28 checks
-``naturalist_ce``   ``naturalist_ce_route_5``    6c10870          SIGNOFF OPEN, 28 checks
+``naturalist_ce``   ``naturalist_ce_split_2``    654829f          SIGNOFF PASS, 29 checks
 ==================  ===========================  ===============  =============================
 
 What was run
 ------------
 
 Each level was built stage by stage, and each stage's database was kept.
-The slice's sign-off run passed every check. The top's sign-off run on its
-final database ended ``SIGNOFF OPEN``: 28 checks passed and slew is open at
-6 pins (``runs/naturalist_ce_route_5.rst``). On the final netlists of both runs,
+The slice's sign-off run passed every check. The top's final database is
+the routed ECO of run ``naturalist_ce_route_5`` (commit 6c10870) with the
+split stage of run ``naturalist_ce_split_2``, and its sign-off run on
+commit 3364469 passed every check (``runs/naturalist_ce_split_2.rst``).
+``make flat-timing`` passes on it in every mode. On the final netlists of both runs,
 ``make verif-all`` passed all 19 targets: scan shift through every chain,
 memory BIST from the TAP with every macro clean and with one faulty macro,
 and the four-state reset checks. ``make top-measure`` and ``make
@@ -43,16 +45,17 @@ What stays open
 ===================================  ====================================================  ========================
 Item                                 Figure                                                Run or record
 ===================================  ====================================================  ========================
-slew at the top                      6 pins up to 0.453 ns at SS against 0.32 ns           ``naturalist_ce_route_5``
-clock insertion                      622.7 ps at the latest slice register against         ``naturalist_ce_route_5``
+clock insertion                      620.8 ps at the latest slice register against         ``naturalist_ce_split_2``
                                      600 ps at SS
-flat setup at slice chain crossings  -27.5 ps at SS on five scan inputs in func,           ``naturalist_ce_route_5``
-                                     capture and bist
+hold margin at the top               +0.1 ps at FF                                         ``naturalist_ce_split_2``
 bump map                             1.93% on VDD with the rails alternating on one        ``naturalist_ce_bumps_1``
                                      50 um array, against the top's 1.8%
 top mutant survivor 13               its extra writes checked in twelve bench runs, not    ``runs/mutants.rst``
                                      proved
-release run                          one clean ``make signoff``, not yet made
+top control survivors 95 and 98      port behaviour that the specification leaves free,    ``runs/mutants.rst``
+                                     argued and simulated, not proved
+release run                          one clean ``make signoff``, not yet made (about ten
+                                     hours, so it is resumed once)
 ===================================  ====================================================  ========================
 
 The SRAM macros are empty cells in every GDS, and their timing and power

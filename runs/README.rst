@@ -48,12 +48,15 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``naturalist_ce_route_5``  grt        not read    not read    not read   0         not run  not read
 ``naturalist_ce_route_5``  routed     -76.8 ps    -3.43 ns    -10.9 ps   0         0        not read
 ``naturalist_ce_route_5``  final      +1.0 ps     0.0 ps      +0.8 ps    0         0        12,249 um2
+``naturalist_ce_split_2``  final      +5.5 ps     0.0 ps      +0.1 ps    0         0        12,253 um2
 =========================  =========  ==========  ==========  =========  ========  =======  ===============
 
 The routed figures of ``ce_slice_route_3``, ``ce_slice_route_6`` and
 ``naturalist_ce_route_2`` come from their sign-off runs, and those of
 ``naturalist_ce_route_5`` from its routed ECO's timing before repair with extracted parasitics (routed) and from its sign-off run
-(final, after the ECO and the threshold swap); the top's hold
+(final, after the ECO and the threshold swap), and those of
+``naturalist_ce_split_2`` from the sign-off run of the final top after the
+split stage; the top's hold
 figure is function mode's, and shift's is worse (-84.1 ps at SS). The DRC
 column of a routed row counts the router's markers.
 

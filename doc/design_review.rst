@@ -124,10 +124,10 @@ carries the case.
        320 ps at the top and 220 ps in a slice.
      - slice share: ``ce_slice_route_6``, 184.8 ps at SS from the slice pin
        to the registers' mean. Whole tree: ``make flat-clock`` on the final
-       top of ``naturalist_ce_route_5``, 592.8 ps on average and 622.7 ps at
+       top of ``naturalist_ce_split_2``, 591.8 ps on average and 620.8 ps at
        worst to the slice registers and macros at SS (800.2 ps in
        ``naturalist_ce_route_2``)
-     - slice passed, top misses by 22.7 ps
+     - slice passed, top misses by 20.8 ps
    * - R9
      - The slice has at least 9,000 scan flip-flops, so its cells take about
        4,700 um2 rather than 3,600 um2, and the planned outline starts above
@@ -194,9 +194,9 @@ carries the case.
      - Flip-flops within 35 ps of the slice mean, so the span is
        35 + 20 + 35 = 90 ps. The macro lead of R10 lies inside it.
      - slice share: ``ce_slice_route_6``, registers -32.3 to +23.5 ps about
-       the mean at SS. The span across slices: slice pins within 2.9 ps, and
-       63.9 ps over every slice register and macro clock pin of the final
-       top of ``naturalist_ce_route_5`` at SS (``make flat-clock``; 185.9 ps
+       the mean at SS. The span across slices: slice pins within 0.9 ps, and
+       61.8 ps over every slice register and macro clock pin of the final
+       top of ``naturalist_ce_split_2`` at SS (``make flat-clock``; 185.9 ps
        in ``naturalist_ce_route_2``)
      - passes
    * - C5
@@ -244,8 +244,8 @@ whose timing on macro paths is an estimate from the SRAM's typical view.
 
 In short, R1 to R7, R9, R10, C1 to C4 and C6 are covered by runs that
 pass. R8 passes in the slice (184.8 ps) and misses at the top, where the
-final top of ``naturalist_ce_route_5`` reaches the slice registers and
-macros in 622.7 ps at worst (``make flat-clock``). C5 stays open with its
+final top of ``naturalist_ce_split_2`` reaches the slice registers and
+macros in 620.8 ps at worst (``make flat-clock``). C5 stays open with its
 measured figure.
 
 C5 and C6 come from a review of the redesigned top clock tree and power

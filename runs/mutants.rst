@@ -581,16 +581,24 @@ metadata, so such a word is read only on a free line. A record with the key
 0 in the faulty bank would be corrupted, so the ``bist`` run must not send
 one.
 
-==========  ============================================  ==========================================  =====================================
+==========  ============================================  ==========================================  ======================================
 Survivor    Change at the ports                           Check                                       Run that shows it
-==========  ============================================  ==========================================  =====================================
+==========  ============================================  ==========================================  ======================================
 95          ``s1_axis_tready`` low for more cycles after  none, the specification fixes no cycle of   ``backpressure``, job ends 34 ns
             a gap on input 1                              tready                                      later and passes
 98          service order in slice 0 and its stall count  none, line choice and stall counts are      ``workload`` with the change in every
                                                           free                                        slice, stall counts move and it passes
-105         none with a fault-free model; a macro with a  ``bist`` with a read-destructive fault     mutant 105 with the model copy, bit 16
-            read-destructive fault reads as failing       (``+disturb_bank=0``)                       reported
-==========  ============================================  ==========================================  =====================================
+105         none on a fault-free model; a macro with a    ``bist`` with a read-destructive fault      sign-off mutant check at commit
+            read-destructive fault reads as failing       (``+disturb_bank=0``)                       5a983be, caught
+==========  ============================================  ==========================================  ======================================
+
+With the model change committed (commit 5a983be), ``signoff run --only
+bench,coverage,mutants,gatesim`` on the final top of run
+``naturalist_ce_split_2`` catches survivor 105: the control draw reads 18 of
+20 and the full draw 27 of 30, lines 98.9% and branches 94.3%, and the bench
+and the 24 gate-level runs pass::
+
+    mutants control 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
 
 Before the model change, ``make top-runs`` on the design passed all twelve
 runs in 30.6 s of processor time. On the
@@ -600,7 +608,8 @@ with the change in every instance (``rtl95``, ``rtl98``, ``rtl105``) and the
 design with the model copy (``rtl_disturb``) each sit in their own folder of
 the build directory. The following was not done:
 
-- SIGNOFF_FUNCTION_RUN
+- Survivors 95 and 98 have no better test; the bench cannot show them
+  without a rule that the specification does not state.
 - Survivors 95 and 98 are argued and simulated, not proved. For 95 a proof
   would show that the slots leaving the hash unit are the same sequence as in
   the design and that each extra hold ends once a credit returns. For 98 it

@@ -6,6 +6,13 @@ Release 1.0 is not yet named. It will be the first commit on which one
 then give that run's commit, duration and verdicts. Until then it describes
 the layouts that the hand-off is built from.
 
+The run takes about ten hours on this machine (slice flow about two,
+top flow about six with its three detailed routes, checks and hand-off
+about two), which is longer than one working session. A run that is
+stopped goes on with ``make signoff SIGNOFF_RESUME=1`` in the same
+checkout, which keeps the step list and the results of every stage whose
+inputs have not changed, and the record gives the time of each part.
+
 Contents
 --------
 

@@ -36,6 +36,12 @@ slice-place: slice-floorplan
 	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_WORK)/placed.odb
 	cp $(SLICE_RESULTS)/3_place.sdc $(SLICE_WORK)/placed.sdc
 
+# Place a slice that has no placement yet
+# The later stages start from this file. It has no prerequisites, so that a
+# resumed or repeated run keeps the placement that its later stages used.
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) slice-place
+
 # Stop on an unconstrained endpoint, an unmatched constraint, an illegal
 # macro or an unconnected supply in every mode, then hold the layout to the
 # floorplan and scan targets

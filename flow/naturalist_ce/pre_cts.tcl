@@ -158,21 +158,28 @@ proc lay_trunk {prefix port_name x strip_y middle_y} {
 }
 
 # Branch an H-tree from the spine's middle to the slice columns
-# Each half and each column's arm has drivers of its own, at most 80 um
-# apart, so that every net drives one load. With BUFx12f 104 um apart and a
-# net on both arms, their inputs slewed at 74 to 76 ps at TT (tree trial
-# 4). Every column is 313 um of wire from the middle. Returns the column
-# nets, west to east.
+# The trunk's last buffer, at its corner below the spine's middle, drives
+# both halves: a buffer 70 um from the middle on each side, then one at the
+# half's branch point between its two columns, whose net runs both arms to
+# the column buffers. Every column is 313 um of wire from the middle and
+# three buffers after the trunk's corner. The tree of run
+# naturalist_ce_route_5 laid a buffer beside the middle for each half and
+# each arm and drove every net to one load, at most 80 um apart: seven
+# buffers after the corner. With only the trunk and H-tree routed on the
+# placed top of run naturalist_ce_split_2, this tree brought the slice pins
+# 36 ps earlier at SS (tree trials 7 and 8). Its longer nets slew at up to
+# 51 ps at TT at the H-tree buffers' inputs there, against 28 ps; sign-off
+# holds register clock pins to 60 ps, and the buffers' outputs at the slice
+# pins are unchanged. Returns the column nets, west to east.
+set ::h_tree_first 70.0
 proc lay_h_tree {prefix trunk_net middle_y} {
-    set root_net [add_trunk_buffer ${prefix}_root $::root_x $middle_y $trunk_net]
     set column_nets {}
-    foreach side {west east} pair {{0 1} {2 3}} {
+    foreach side {west east} pair {{0 1} {2 3}} sign {-1 1} {
         set half_x [expr {([lindex $::column_xs [lindex $pair 0]] + [lindex $::column_xs [lindex $pair 1]]) / 2.0}]
-        set half_net [lindex [lay_path ${prefix}_$side [list [list $::root_x $middle_y] [list $half_x $middle_y]] $root_net 80.0] 0]
+        set first_net [add_trunk_buffer ${prefix}_${side}_0 [expr {$::root_x + $sign * $::h_tree_first}] $middle_y $trunk_net]
+        set branch_net [add_trunk_buffer ${prefix}_${side}_1 $half_x $middle_y $first_net]
         foreach column $pair {
-            set column_x [lindex $::column_xs $column]
-            set arm_net [lindex [lay_path ${prefix}_arm_$column [list [list $half_x $middle_y] [list $column_x $middle_y]] $half_net 80.0] 0]
-            lappend column_nets [add_trunk_buffer ${prefix}_column_$column $column_x $middle_y $arm_net]
+            lappend column_nets [add_trunk_buffer ${prefix}_column_$column [lindex $::column_xs $column] $middle_y $branch_net]
         }
     }
     return $column_nets

@@ -197,9 +197,16 @@ column, each through a buffer of its own at the spine's edge. Trunk, H-tree
 and branches use BUFx12f (SLVT), with a buffer at every corner of the path so
 that the router cannot take the other side of a corner, and a non-default
 rule of double spacing. Trunk and branches have their buffers at most 100 um
-apart. In the H-tree they stand at most 80 um apart and every net drives one
-load, since 104 um arms with two loads slewed at 74 to 76 ps at TT (tree
-trial 4).
+apart. The trunk's last buffer, at its corner below the midpoint, drives
+both halves of the H-tree: a buffer 70 um out on each side, then one at
+each half's branch point, whose net runs both 105 um arms to the column
+buffers. The first H-tree (runs ``naturalist_ce_route_2`` to
+``naturalist_ce_split_2``) stood its buffers at most 80 um apart with every
+net driving one load, since 104 um arms with two loads slewed at 74 to
+76 ps at TT on the placement estimate (tree trial 4); with the trunk and
+H-tree routed, the present one slews at up to 51 ps at TT at its buffers'
+inputs and reaches the slice pins 31 to 38 ps sooner at SS (tree trials 7
+and 8 of run ``naturalist_ce_tree_2``).
 The specification asks for double width as well, but ASAP7's width tables
 allow no width between the minimum and five tracks, and double-width wires
 left RECTONLY markers at the vias that the router could not clear (run
@@ -535,6 +542,14 @@ routed tree of run ``naturalist_ce_route_2`` came about 90 ps earlier than
 its estimate. Whether the routed tree meets the limit is judged on the
 extracted layout (``make flat-clock``), and until then the miss stays
 listed.
+
+The final top of run ``naturalist_ce_split_2`` measured 620.8 ps at worst
+and 591.8 ps on average (``make flat-clock``), with its slice pins at
+410.7 to 411.3 ps. Its H-tree took 0.43 ps/um against the trunk's 0.29 to
+0.33 ps/um, since it stood six buffers between the trunk's corner and each
+column buffer. The present H-tree stands two there (tree trials 7 and 8),
+which should bring the worst register near 585 ps; run
+``naturalist_ce_route_6`` routes it and ``make flat-clock`` measures it.
 
 The tree trials ran the tree stage on one placed top with the slice's
 placeholder abstract, whose clock pin has no tree behind it, so the slice's

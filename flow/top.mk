@@ -122,6 +122,27 @@ top-early:
 top-early-synth:
 	signoff run signoff/naturalist_ce.toml --early $(TOP_RESULTS)/1_2_yosys.v $(TOP_SIGNOFF_VIEWS)
 
+# Route the clock trunk and H-tree of a top tree database alone and time
+# the slice pins at SS and the trunk's slews at TT (scripts/tree_probe.tcl),
+# to compare trees before a full route. Not a sign-off figure.
+TREE_PROBE_ODB ?= $(TOP_RESULTS)/4_cts.odb
+TREE_PROBE_OUT ?= $(TOP_WORK)/tree_probe
+TREE_PROBE_THREADS ?= 3
+.PHONY: top-tree-probe
+top-tree-probe:
+	$(TOP_ORFS) vars
+	mkdir -p $(TREE_PROBE_OUT)
+	PROBE_STEP=route PROBE_VARS=$(TOP_VARS) PROBE_ODB=$(TREE_PROBE_ODB) PROBE_OUT=$(TREE_PROBE_OUT) \
+	  openroad -exit -no_init -threads $(TREE_PROBE_THREADS) scripts/tree_probe.tcl > $(TREE_PROBE_OUT)/route.log 2>&1 \
+	  || { tail -20 $(TREE_PROBE_OUT)/route.log; exit 1; }
+	PROBE_STEP=slow PROBE_VARS=$(TOP_VARS) PROBE_ODB=$(TREE_PROBE_ODB) PROBE_OUT=$(TREE_PROBE_OUT) PROBE_SLICE_LIB=$(SLICE_LIB_SLOW) \
+	  openroad -exit -no_init -threads $(TREE_PROBE_THREADS) scripts/tree_probe.tcl > $(TREE_PROBE_OUT)/slow.log 2>&1 \
+	  || { tail -20 $(TREE_PROBE_OUT)/slow.log; exit 1; }
+	PROBE_STEP=typical PROBE_VARS=$(TOP_VARS) PROBE_ODB=$(TREE_PROBE_ODB) PROBE_OUT=$(TREE_PROBE_OUT) PROBE_SLICE_LIB=$(SLICE_LIB_TYPICAL) \
+	  openroad -exit -no_init -threads $(TREE_PROBE_THREADS) scripts/tree_probe.tcl > $(TREE_PROBE_OUT)/typical.log 2>&1 \
+	  || { tail -20 $(TREE_PROBE_OUT)/typical.log; exit 1; }
+	grep -h '^tree_probe:' $(TREE_PROBE_OUT)/route.log $(TREE_PROBE_OUT)/slow.log $(TREE_PROBE_OUT)/typical.log
+
 # Draw the placed top
 top-picture:
 	openroad -python -exit scripts/top_picture.py --odb $(TOP_WORK)/placed.odb --png $(TOP_WORK)/placed.png

@@ -69,6 +69,9 @@ The tree-stage figures of ``naturalist_ce_route_1`` come from the flow's
 own report, before the reset inputs lost their reference pin, on placement
 parasitics. Its global-route figure is the first line of the stalled repair.
 
+The tree trials ``naturalist_ce_tree_1`` and ``naturalist_ce_tree_2`` ran
+the tree stage alone on a placed top and have no row here.
+
 The power trials ``naturalist_ce_grid_1`` (top grids on a placed top) and
 ``naturalist_ce_bumps_1`` (an alternating bump map on the routed top)
 judge static IR drop only and have no row here, and neither has the

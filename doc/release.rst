@@ -40,7 +40,16 @@ The slice's sign-off run passed every check. The top's final database is
 the routed ECO of run ``naturalist_ce_route_5`` (commit 6c10870) with the
 split stage of run ``naturalist_ce_split_2``, and its sign-off run on
 commit 3364469 passed every check (``runs/naturalist_ce_split_2.rst``).
-``make flat-timing`` passes on it in every mode. On the final netlists of both runs,
+``make flat-timing`` passes on it in every mode.
+
+A clean ``make signoff`` of commit d293524 ran its slice to the final views
+(about three hours with one resume) and was then stopped, because the top's
+H-tree had been redrawn against the insertion limit and the release should
+carry it. Its final slice netlist, LEF, the three Liberty views and the SPEF
+equal those of ``ce_slice_route_6`` byte for byte, the SPEF but its date
+line, and its GDS holds the same records but the library's and cells' date
+stamps (``scripts/gds_compare.py``, which fails on the top's GDS against the
+slice's). On the final netlists of both runs,
 ``make verif-all`` passed all 19 targets: scan shift through every chain,
 memory BIST from the TAP with every macro clean and with one faulty macro,
 and the four-state reset checks. ``make top-measure`` and ``make
@@ -53,7 +62,8 @@ What stays open
 Item                                 Figure                                                Run or record
 ===================================  ====================================================  ========================
 clock insertion                      620.8 ps at the latest slice register against         ``naturalist_ce_split_2``
-                                     600 ps at SS
+                                     600 ps at SS; 591.5 ps on the routed top with the
+                                     redrawn H-tree, before its ECO                        ``naturalist_ce_route_6``
 hold margin at the top               +0.1 ps at FF                                         ``naturalist_ce_split_2``
 bump map                             1.93% on VDD with the rails alternating on one        ``naturalist_ce_bumps_1``
                                      50 um array, against the top's 1.8%
@@ -62,7 +72,9 @@ top mutant survivor 13               its extra writes checked in twelve bench ru
 top control survivors 95 and 98      port behaviour that the specification leaves free,    ``runs/mutants.rst``
                                      argued and simulated, not proved
 release run                          one clean ``make signoff``, not yet made (about ten
-                                     hours, so it is resumed once)
+                                     hours, so it is resumed once); the run started on
+                                     commit d293524 was stopped after its slice, to
+                                     carry the redrawn H-tree
 ===================================  ====================================================  ========================
 
 The SRAM macros are empty cells in every GDS, and their timing and power

@@ -51,7 +51,7 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``naturalist_ce_split_2``  final      +5.5 ps     0.0 ps      +0.1 ps    0         0        12,253 um2
 ``naturalist_ce_route_6``  cts        +0.2 ps     0.0 ps      +4.8 ps    not run   not run  not read
 ``naturalist_ce_route_6``  grt        not read    not read    not read   0         not run  not read
-``naturalist_ce_route_6``  routed     not read    not read    not read   0         0        not read
+``naturalist_ce_route_6``  routed     -80.0 ps    -3.36 ns    -5.5 ps    0         0        not read
 =========================  =========  ==========  ==========  =========  ========  =======  ===============
 
 The routed figures of ``ce_slice_route_3``, ``ce_slice_route_6`` and
@@ -76,7 +76,8 @@ The tree trials ``naturalist_ce_tree_1`` and ``naturalist_ce_tree_2`` ran
 the tree stage alone on a placed top and have no row here.
 
 The rows of ``naturalist_ce_route_6`` hold what had run when they were
-written (``runs/naturalist_ce_route_6.rst``).
+written (``runs/naturalist_ce_route_6.rst``); its routed row, like
+``naturalist_ce_route_5``'s, is its routed ECO's timing before repair.
 
 The power trials ``naturalist_ce_grid_1`` (top grids on a placed top) and
 ``naturalist_ce_bumps_1`` (an alternating bump map on the routed top)

@@ -26,6 +26,14 @@ detailed route      91 min 37 s  0 markers after the last pass (31,576 after the
                                  first), 1,413,732 um of wire
 ==================  ===========  =================================================
 
+The routed ECO's timing on the extracted wires before its repair reads
+setup -80.0 ps (TNS -3.36 ns) at SS and hold -5.5 ps at FF, against
+-76.8 ps, -3.43 ns and -10.9 ps on the routed top of
+``naturalist_ce_route_5``, and 109 pins over their slew or capacitance
+limit. Its repair, on estimated wires for the changed nets, reached setup
++10.5 ps at SS and hold +9.0 ps at FF with 1,689 cells added, resized or
+moved, and every net is being routed anew.
+
 Clock insertion on the routed top
 ---------------------------------
 

@@ -61,7 +61,10 @@ nets on the routed wires; the final top is measured again.
 Still to run
 ------------
 
-The routed ECO (every net routed anew), the split stage, the threshold
-swap and the final stage, then ``make flat-clock``, ``make flat-timing``,
-the top's sign-off, ``make top-measure``, ``make verif-all`` and ``make
-handoff`` on the final top.
+The routed ECO was in the first pass of its detailed route when the machine
+was shut down, and the replacement machine started with an empty build
+folder, so this run's databases are lost. Its ECO, split stage, threshold
+swap and final stage, and the checks on the final top, were not run. The
+clean ``make signoff`` of run ``release_1`` (commit 457f0c2) builds the
+same top from the same committed inputs with the same thread counts, and
+its record gives the final top's figures.

@@ -9,7 +9,10 @@ SLICE_THREADS ?= 8
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin, and yosys would map every flip-flop to it.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's make runs with -j1 whatever the caller's -j: its goals
+# are stages that must run in the order given, and its floorplan target
+# needs a file that only an earlier stage writes.
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/ce_slice/config.mk) \
 	WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_THREADS) \
 	DONT_USE_CELLS='$(SLICE_DONT_USE)'

@@ -37,7 +37,11 @@ endif
 # line. DFFHQx4 has no scan twin. SDFH stays usable so that repair can size
 # the scan flip-flops.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's make runs with -j1 whatever the caller's -j (make
+# signoff runs the top's flow under -j2): its goals are stages that must
+# run in the order given, and under -j2 its floorplan target failed in a
+# clean build on 2_1_floorplan.sdc, which only the floorplan stage writes.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/naturalist_ce/config.mk) \
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \

@@ -18,13 +18,60 @@ had run when it was written.
 Progress
 --------
 
-===============================  ==================  ============================
-Step                             State               Time
-===============================  ==================  ============================
-slice-flow                       running
-slice-checks-and-top-flow        not started
-top-signoff-flat-verif           not started
-top-measure                      not started
-ir-power, ir-power-case          not started
-handoff                          not started
-===============================  ==================  ============================
+==============================  ==========  =============  ===========================================
+Step                            Commit      Result         Time
+==============================  ==========  =============  ===========================================
+slice-flow                      457f0c2     PASS           15,013 s (4 h 10 min)
+slice-checks-and-top-flow       457f0c2     FAIL           1,549 s: the slice's sign-off passed
+                                                           (``SIGNOFF PASS ce_slice: 28 passed``) and
+                                                           ``make slice-measure`` read 184.8 ps, but the
+                                                           top's flow stopped at its floorplan
+top-signoff-flat-verif          457f0c2     stopped        stopped by hand, since it had no top
+==============================  ==========  =============  ===========================================
+
+The top's floorplan failed because ``make signoff`` runs the top's flow
+under ``-j2``, beside the slice's checks, and the stock flow's make took
+that ``-j2`` too. Its ``floorplan`` target needs ``2_1_floorplan.sdc``,
+which only the floorplan stage writes, and in parallel make looked for it
+before that stage had run: ``No rule to make target
+.../2_1_floorplan.sdc``. The runs before built the top stage by stage
+without ``-j``, and the clean run of commit d293524 stopped after its
+slice, so this is the first time the top's flow ran under ``make
+signoff``. The stage lists of the routed and final stages (``do-5_2_route
+do-5_3_fillcell ...``) would have run out of order the same way.
+
+The next commit calls the stock flow's make with ``-j1`` at both levels,
+whatever the caller's ``-j``. A small pair of makefiles shows the fault
+and the fix: under ``make -j2``, a sub-make given goals ``a b`` finished
+``b`` before ``a``, and with ``-j1`` it ran them in order. The run goes on
+in the same clone at that commit with ``make signoff SIGNOFF_RESUME=1``.
+No stage input of either level changes (the makefiles are not among the
+content stamps' inputs), so the slice's stages stand and the top's flow
+starts from its synthesis.
+
+Slice flow
+----------
+
+The slice's stages, from the flow's logs and the databases' times:
+
+========================  ==========  =====================================================
+Stage                     Time        Result
+========================  ==========  =====================================================
+synthesis and scan        1.5 min
+floorplan and grid        2.5 min
+placement                 7 min
+tree                      23 min
+global route              10 min
+detailed route            69 min
+routed ECO                125 min     its detailed route stopped twice on DRT-1231 and
+                                      went on with the pins' nets listed, as in
+                                      ``ce_slice_route_6``
+threshold swap            2 min       11 cells to SLVT; setup -4.9 ps to +9.8 ps at SS,
+                                      hold +13.6 ps at SS and +3.3 ps at FF
+final stage and views     9 min       GDS merge, then the Liberty view of each corner
+                                      in a session of its own
+========================  ==========  =====================================================
+
+The threshold swap's figures and its eleven cells are those of run
+``ce_slice_route_6``, which the same committed inputs built at the same
+thread counts. The slice's sign-off runs beside the top's flow.

@@ -6,9 +6,9 @@ Release 1.0 is not yet named. It will be the first commit on which one
 then give that run's commit, duration and verdicts. Until then it describes
 the layouts that the hand-off is built from.
 
-The run takes about ten hours on this machine (slice flow about two,
-top flow about six with its three detailed routes, checks and hand-off
-about two), which is longer than one working session. A run that is
+The run takes about ten hours on this machine (slice flow about four
+in run ``release_1``, top flow about six with its three detailed routes,
+checks and hand-off about two), which is longer than one working session. A run that is
 stopped goes on with ``make signoff SIGNOFF_RESUME=1`` in the same
 checkout, which keeps the step list and the results of every stage whose
 inputs have not changed, and the record gives the time of each part.
@@ -42,7 +42,17 @@ split stage of run ``naturalist_ce_split_2``, and its sign-off run on
 commit 3364469 passed every check (``runs/naturalist_ce_split_2.rst``).
 ``make flat-timing`` passes on it in every mode.
 
-A clean ``make signoff`` of commit d293524 ran its slice to the final views
+Run ``release_1`` (``runs/release_1.rst``) is the release run: one
+``make signoff`` from a clean clone of commit 457f0c2, on a machine whose
+build folder was empty. Its slice flow passed in 4 h 10 min, with the same
+threshold swap and figures as ``ce_slice_route_6``, and the slice's
+sign-off passed again, but the top's flow stopped at its floorplan: under
+``make signoff``'s ``-j2`` the stock flow's make ran its stages out of
+order. Commit 551eced gives the stock flow ``-j1``, and the run goes on at
+that commit with ``SIGNOFF_RESUME=1``. Its top had not finished when this
+was written.
+
+Before it, a clean ``make signoff`` of commit d293524 ran its slice to the final views
 (about three hours with one resume) and was then stopped, because the top's
 H-tree had been redrawn against the insertion limit and the release should
 carry it. Its final slice netlist, LEF, the three Liberty views and the SPEF
@@ -71,10 +81,9 @@ top mutant survivor 13               its extra writes checked in twelve bench ru
                                      proved
 top control survivors 95 and 98      port behaviour that the specification leaves free,    ``runs/mutants.rst``
                                      argued and simulated, not proved
-release run                          one clean ``make signoff``, not yet made (about ten
-                                     hours, so it is resumed once); the run started on
-                                     commit d293524 was stopped after its slice, to
-                                     carry the redrawn H-tree
+release run                          ``release_1`` under way: slice flow and slice          ``release_1``
+                                     sign-off passed; the top's flow, stopped at its
+                                     floorplan by ``-j2``, goes on at commit 551eced
 ===================================  ====================================================  ========================
 
 The SRAM macros are empty cells in every GDS, and their timing and power

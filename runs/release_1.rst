@@ -29,7 +29,7 @@ slice-checks-and-top-flow       457f0c2     FAIL           1,549 s: the slice's 
 top-signoff-flat-verif          457f0c2     stopped        stopped by hand, since it had no top
 slice-flow                      551eced     PASS           1 s: every stage's stamp held
 slice-checks-and-top-flow       551eced     running        at 07:12 UTC the slice's sign-off had passed
-                                                           a third time (``SIGNOFF PASS ce_slice: 28
+                                                           again (``SIGNOFF PASS ce_slice: 28
                                                            passed``), the top had been placed
                                                            (floorplan from 06:19, placed database at
                                                            06:38) and its placed checks of the func,

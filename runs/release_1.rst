@@ -34,7 +34,8 @@ slice-checks-and-top-flow       551eced     running        at 07:12 UTC the slic
                                                            (floorplan from 06:19, placed database at
                                                            06:38) and its placed checks of the func,
                                                            shift, capture and bist constraints had
-                                                           passed
+                                                           passed; at 07:38 the top's detailed route
+                                                           had started
 ==============================  ==========  =============  ===========================================
 
 The top's floorplan failed because ``make signoff`` runs the top's flow
@@ -83,3 +84,13 @@ final stage and views     9 min       GDS merge, then the Liberty view of each c
 The threshold swap's figures and its eleven cells are those of run
 ``ce_slice_route_6``, which the same committed inputs built at the same
 thread counts. The slice's sign-off runs beside the top's flow.
+
+Top flow
+--------
+
+The top's tree stage (9 min) repeated that of run
+``naturalist_ce_route_6``: slice pins 480.9 to 483.7 ps at SS on the
+placement estimate, 7,085 hold buffers, setup +0.2 ps at SS and hold
++4.8 ps at FF after repair. Its global route (7 min) ended with no
+overflow on any layer and 1,541,237 um of estimated wire. The detailed
+route started at 07:33 UTC.

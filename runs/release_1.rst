@@ -93,4 +93,10 @@ The top's tree stage (9 min) repeated that of run
 placement estimate, 7,085 hold buffers, setup +0.2 ps at SS and hold
 +4.8 ps at FF after repair. Its global route (7 min) ended with no
 overflow on any layer and 1,541,237 um of estimated wire. The detailed
-route started at 07:33 UTC.
+route started at 07:33 UTC. Its first pass left 31,899 markers, where
+``naturalist_ce_route_6``'s left 31,576, so this route does not repeat that
+run's exactly, though the tree stage did; the cause was not looked into.
+Its second pass left 5,285, and at 09:03 UTC, 90 minutes in, it was in its
+third pass, slower than ``naturalist_ce_route_6``'s whole route of
+92 minutes. The working session's stop ends it before the routed database
+is written, so the resumed run starts the top again at its detailed route.

@@ -28,14 +28,25 @@ slice-checks-and-top-flow       457f0c2     FAIL           1,549 s: the slice's 
                                                            top's flow stopped at its floorplan
 top-signoff-flat-verif          457f0c2     stopped        stopped by hand, since it had no top
 slice-flow                      551eced     PASS           1 s: every stage's stamp held
-slice-checks-and-top-flow       551eced     running        at 07:12 UTC the slice's sign-off had passed
+slice-checks-and-top-flow       551eced     stopped        at 07:12 UTC the slice's sign-off had passed
                                                            again (``SIGNOFF PASS ce_slice: 28
                                                            passed``), the top had been placed
                                                            (floorplan from 06:19, placed database at
                                                            06:38) and its placed checks of the func,
                                                            shift, capture and bist constraints had
-                                                           passed; at 07:38 the top's detailed route
-                                                           had started
+                                                           passed; the top's detailed route started at
+                                                           07:33 and was ended by the session's stop
+                                                           at 09:05, before it wrote its database
+slice-flow                      551eced     PASS           0 s, resumed at 09:27 UTC: every stage's
+                                                           stamp held
+slice-checks-and-top-flow       551eced     running        the slice's sign-off passed a third time
+                                                           (``SIGNOFF PASS ce_slice: 28 passed``,
+                                                           report at 09:53) and ``make slice-measure``
+                                                           ran again; the top's placement, tree and
+                                                           global route stood on their stamps, its
+                                                           placed checks ran again and passed in every
+                                                           mode (09:27 to 10:06), and its detailed
+                                                           route started again at 10:06
 ==============================  ==========  =============  ===========================================
 
 The top's floorplan failed because ``make signoff`` runs the top's flow
@@ -100,3 +111,28 @@ Its second pass left 5,285, and at 09:03 UTC, 90 minutes in, it was in its
 third pass, slower than ``naturalist_ce_route_6``'s whole route of
 92 minutes. The working session's stop ends it before the routed database
 is written, so the resumed run starts the top again at its detailed route.
+
+When the run was resumed at 09:27 UTC, the top's placement, tree stage and
+global route stood on their stamps, so the detailed route started again at
+10:06, after the placed checks had run again. Its figures are given here
+when it has written its database.
+
+Slice sign-off with the release bars
+------------------------------------
+
+``signoff run signoff/ce_slice.toml --release -j 6 --out
+build/signoff_release/ce_slice``, run in the same clone at commit 551eced
+from 10:04 to 10:29 UTC on the slice's final database of this run, ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    ...
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +15.3 ps and hold +3.3 ps in its figures
+(``setup_slack_ns=0.015267 hold_slack_ns=0.003253``). Its 29 checks are the
+28 of the slice's sign-off under ``make signoff`` and the lock check. The
+three slice sign-offs inside ``make signoff`` list the lock check as not
+applicable: the clone had no copy of the specification's locked limit files
+beside it to compare against. One was put beside it before the release run,
+and the lock check passed on it.

@@ -114,8 +114,13 @@ is written, so the resumed run starts the top again at its detailed route.
 
 When the run was resumed at 09:27 UTC, the top's placement, tree stage and
 global route stood on their stamps, so the detailed route started again at
-10:06, after the placed checks had run again. Its figures are given here
-when it has written its database.
+10:06, after the placed checks had run again. Its first pass left 31,899
+markers again, and its second 5,285, as in the stopped try, so at one
+thread count the route repeats itself from the same global route. It ended
+at 12:20 after 2 h 4 min (10 threads, 15 h 52 min of processor time) with
+0 markers, 1,413,702 um of wire and 817,264 vias, against 1,413,732 um in
+``naturalist_ce_route_6``'s 92 minutes. The routed ECO, which routes every
+net anew from its guides, started at 12:20.
 
 Slice sign-off with the release bars
 ------------------------------------

@@ -122,6 +122,24 @@ at 12:20 after 2 h 4 min (10 threads, 15 h 52 min of processor time) with
 ``naturalist_ce_route_6``'s 92 minutes. The routed ECO, which routes every
 net anew from its guides, started at 12:20.
 
+The routed ECO read setup -77.7 ps (TNS -3.09 ns) at SS and hold -4.7 ps
+at FF on the extracted wires before its repair, against -80.0 ps and
+-5.5 ps in ``naturalist_ce_route_6``. Its clock step found 58 groups of
+17,430 registers at -29.8 to +53.3 ps about the slices' mean register
+arrival (565.5 ps at SS) and changed 25 delay chains, leaving the groups at
+-8.7 to +10.1 ps. Its repair reached setup +11.3 ps at SS and hold +9.0 ps
+at FF on estimated wires for the changed nets, with 1,616 cells added,
+resized or moved (1,689 in ``naturalist_ce_route_6``). Its detailed route
+of all 64,753 nets took 1 h 46 min and ended with 0 markers after six
+passes (32,661 after the first), 1,414,721 um of wire and 825,181 vias. The
+ECO database was written at 14:18, 1 h 58 min after the stage started,
+with no stop on a pin without an access point.
+
+The split stage started at 14:21: against 288 ps (the 320 ps slew limit
+less 10%) it listed 26 routed pins, put a repeater on 14 nets
+(``scan_mode`` has no single driver and was left) and routes all
+64,767 nets again.
+
 Slice sign-off with the release bars
 ------------------------------------
 

@@ -126,8 +126,9 @@ The routed ECO read setup -77.7 ps (TNS -3.09 ns) at SS and hold -4.7 ps
 at FF on the extracted wires before its repair, against -80.0 ps and
 -5.5 ps in ``naturalist_ce_route_6``. Its clock step found 58 groups of
 17,430 registers at -29.8 to +53.3 ps about the slices' mean register
-arrival (565.5 ps at SS) and changed 25 delay chains, leaving the groups at
--8.7 to +10.1 ps. Its repair reached setup +11.3 ps at SS and hold +9.0 ps
+arrival (565.5 ps at SS) and changed the delay chains of 24 groups (13 stages
+added, 14 removed), leaving the groups at
+-8.7 to +10.1 ps, one of them outside 10 ps. Its repair reached setup +11.3 ps at SS and hold +9.0 ps
 at FF on estimated wires for the changed nets, with 1,616 cells added,
 resized or moved (1,689 in ``naturalist_ce_route_6``). Its detailed route
 of all 64,753 nets took 1 h 46 min and ended with 0 markers after six

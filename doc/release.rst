@@ -6,8 +6,8 @@ Release 1.0 is not yet named. It will be the first commit on which one
 then give that run's commit, duration and verdicts. Until then it describes
 the layouts that the hand-off is built from.
 
-The run takes about ten hours on this machine (slice flow about four
-in run ``release_1``, top flow about six with its three detailed routes,
+The run takes about eleven hours on this machine (slice flow about four
+in run ``release_1``, top flow about seven with its three detailed routes,
 checks and hand-off about two), which is longer than one working session. A run that is
 stopped goes on with ``make signoff SIGNOFF_RESUME=1`` in the same
 checkout, which keeps the step list and the results of every stage whose
@@ -49,8 +49,11 @@ threshold swap and figures as ``ce_slice_route_6``, and the slice's
 sign-off passed again, but the top's flow stopped at its floorplan: under
 ``make signoff``'s ``-j2`` the stock flow's make ran its stages out of
 order. Commit 551eced gives the stock flow ``-j1``, and the run goes on at
-that commit with ``SIGNOFF_RESUME=1``. Its top had not finished when this
-was written.
+that commit with ``SIGNOFF_RESUME=1``. With the release bars and the lock
+compared, the slice's sign-off passed (``SIGNOFF PASS ce_slice: 29
+passed``). The top has been routed and taken through its routed ECO with
+0 markers; its split stage, final stage and sign-off had not finished when
+this was written.
 
 Before it, a clean ``make signoff`` of commit d293524 ran its slice to the final views
 (about three hours with one resume) and was then stopped, because the top's
@@ -81,9 +84,9 @@ top mutant survivor 13               its extra writes checked in twelve bench ru
                                      proved
 top control survivors 95 and 98      port behaviour that the specification leaves free,    ``runs/mutants.rst``
                                      argued and simulated, not proved
-release run                          ``release_1`` under way: slice flow and slice          ``release_1``
-                                     sign-off passed; the top's flow, stopped at its
-                                     floorplan by ``-j2``, goes on at commit 551eced
+release run                          ``release_1`` under way at commit 551eced: slice      ``release_1``
+                                     flow and slice sign-off passed, also with the
+                                     release bars; the top routed and through its ECO
 ===================================  ====================================================  ========================
 
 The SRAM macros are empty cells in every GDS, and their timing and power

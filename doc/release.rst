@@ -52,8 +52,11 @@ order. Commit 551eced gives the stock flow ``-j1``, and the run goes on at
 that commit with ``SIGNOFF_RESUME=1``. With the release bars and the lock
 compared, the slice's sign-off passed (``SIGNOFF PASS ce_slice: 29
 passed``). The top has been routed and taken through its routed ECO with
-0 markers; its split stage, final stage and sign-off had not finished when
-this was written.
+0 markers. After its split stage it missed hold at FF by 0.8 ps, so the
+top's threshold-swap stage now also swaps the launching registers of paths
+under a 1 ps hold target to a slower flavour (+1.2 ps on that database),
+and the resumed run redoes the top from that stage. Its sign-off had not
+run when this was written.
 
 Before it, a clean ``make signoff`` of commit d293524 ran its slice to the final views
 (about three hours with one resume) and was then stopped, because the top's

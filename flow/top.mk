@@ -234,16 +234,23 @@ $(TOP_WORK)/eco_split.odb: $(TOP_WORK)/eco.odb $(STAMPS)/top_split.sum
 top-eco-split: $(TOP_WORK)/eco_split.odb
 
 # Swap the cells of paths that still miss setup to SLVT, which keeps the
-# routed wires, on the extracted parasitics of the split stage
-STAMP_INPUTS_top_vt = flow/common/eco_vt.tcl flow/common/eco.tcl $(TOP_ROUTE_INPUTS)
+# routed wires, on the extracted parasitics of the split stage, and then
+# the launching cells of paths under the hold target to a slower flavour
+# (flow/common/eco_hold.tcl), on the same wires
+STAMP_INPUTS_top_vt = flow/common/eco_vt.tcl flow/common/eco_hold.tcl flow/common/eco.tcl $(TOP_ROUTE_INPUTS)
 $(TOP_WORK)/eco_vt.odb: $(TOP_WORK)/eco_split.odb $(STAMPS)/top_vt.sum
 	$(TOP_ORFS) vars
 	rm -f $(TOP_WORK)/eco_split.spef
 	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco_split.odb ECO_SPEF=$(TOP_WORK)/eco_split.spef \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco.tcl > $(TOP_WORK)/eco_vt_extract.log 2>&1
 	test -f $(TOP_WORK)/eco_split.spef
-	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco_split.odb ECO_SPEF=$(TOP_WORK)/eco_split.spef ECO_OUT=$@ \
+	rm -f $(TOP_WORK)/eco_vt_setup.odb
+	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco_split.odb ECO_SPEF=$(TOP_WORK)/eco_split.spef ECO_OUT=$(TOP_WORK)/eco_vt_setup.odb \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco_vt.tcl 2>&1 | tee $(TOP_WORK)/eco_vt.log | grep '^eco_vt:'
+	test -f $(TOP_WORK)/eco_vt_setup.odb
+	rm -f $@
+	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/eco_vt_setup.odb ECO_SPEF=$(TOP_WORK)/eco_split.spef ECO_OUT=$@ \
+	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco_hold.tcl 2>&1 | tee $(TOP_WORK)/eco_hold.log | grep '^eco_hold:'
 	test -f $@
 	cp $@ $(TOP_RESULTS)/5_route.odb
 

@@ -185,3 +185,59 @@ The script passes (``flat clock: PASS``). The figures are within 0.6 ps of
 ``naturalist_ce_route_6``'s early read (591.5 ps, -29.5 to +23.7 ps), and
 the earliest top register at a slice port is again within 1 ps of its
 30 ps limit before the ECO moves any cell.
+
+Split stage, threshold swap and a hold miss
+-------------------------------------------
+
+The split stage's route of all nets took 1 h 25 min and ended with
+0 markers and 1,414,872 um of wire; its database was written at 15:52. On
+its extracted wires the threshold swap read::
+
+    eco_vt: routed slow setup WNS -6.3 ps TNS -12.5 ps, hold WNS 9.3 ps
+    eco_vt: routed fast setup WNS 156.5 ps TNS 0.0 ps, hold WNS -0.8 ps
+    eco_vt: 23 cells swapped to SLVT (L 1 R 22)
+    eco_vt: final slow setup WNS 0.2 ps TNS 0.0 ps, hold WNS 9.3 ps
+    eco_vt: final fast setup WNS 156.5 ps TNS 0.0 ps, hold WNS -0.8 ps
+
+so the final top of this run misses hold at FF by 0.8 ps, which the swap
+does not repair (in ``naturalist_ce_split_2`` the same stage read +0.1 ps).
+The three paths under 0 ps run from a register straight to another with no
+cell between them: ``u_hash_1.out_bucket[9]`` to crossbar register
+``u_xbar.gen_bus[1].bus_word[265]`` (-0.8 ps, the capture clock 51 ps later
+than the launch), ``u_hash_1.out_data[188]`` to ``bus_word[188]`` (-0.3 ps)
+and ``u_job.snap_stalls[55]`` to the SI pin of ``u_mbist_ctl.result[8]``
+(-0.2 ps). The run goes on to the final stage and the top's sign-off on
+this database, whose timing check is expected to fail on it.
+
+A new script, ``flow/common/eco_hold.tcl``, now runs in the top's
+threshold-swap stage after the setup swap. For each path under a 1.0 ps
+hold target at either corner it swaps one cell of the path, the launching
+register first, to the next slower flavour of the same function, size and
+pin shapes (SLVT to LVT, LVT to RVT), and keeps the swap only if that
+path's hold slack grows and the worst setup slack at SS does not fall, so
+no net is routed again. It was run from main's checkout on this run's
+threshold-swapped database and the split stage's SPEF, in a folder of its
+own (1 min 21 s at 4 threads), and read::
+
+    eco_hold: routed fast setup WNS 156.5 ps TNS 0.0 ps, hold WNS -0.8 ps
+    eco_hold: u_xbar.gen_bus[1].bus_word[265]$_DFF_P_/D -0.8 to +8.0 ps, ... SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+    ...
+    eco_hold: 10 cells swapped to a slower flavour
+    eco_hold: final slow setup WNS 0.2 ps TNS 0.0 ps, hold WNS 9.3 ps
+    eco_hold: final fast setup WNS 156.5 ps TNS 0.0 ps, hold WNS 1.2 ps
+
+Ten launching registers went from LVT to RVT, and hold at FF came to
++1.2 ps with setup at SS unchanged at +0.2 ps, on the flow's own timing of
+the func constraints. The sign-off command's timing of that database was
+not run. The change alters the threshold-swap stage's stamp, so the
+resumed run redoes that stage and everything after it.
+
+Also seen while reading the threshold-swap script: its setup margin
+(``ECO_VT_SETUP_MARGIN``, 5 ps by its comment) is divided by 1,000 before
+it is given to the timer, which takes the kit's unit, picoseconds, so the
+swap stops at 0.005 ps rather than 5 ps. On this run's swapped database
+the timer finds no setup path under ``-slack_max 0.005`` and four under
+``-slack_max 5.0``, so the top's swap stopped at +0.2 ps with four paths
+under the intended margin. It is left as it is for this release,
+since a change would rebuild the slice's final stage too, and stands as an
+open item.

@@ -39,14 +39,22 @@ slice-checks-and-top-flow       551eced     stopped        at 07:12 UTC the slic
                                                            at 09:05, before it wrote its database
 slice-flow                      551eced     PASS           0 s, resumed at 09:27 UTC: every stage's
                                                            stamp held
-slice-checks-and-top-flow       551eced     running        the slice's sign-off passed a third time
-                                                           (``SIGNOFF PASS ce_slice: 28 passed``,
-                                                           report at 09:53) and ``make slice-measure``
-                                                           ran again; the top's placement, tree and
-                                                           global route stood on their stamps, its
-                                                           placed checks ran again and passed in every
-                                                           mode (09:27 to 10:06), and its detailed
-                                                           route started again at 10:06
+slice-checks-and-top-flow       551eced     PASS           23,767 s (09:27 to 16:03): the slice's
+                                                           sign-off passed a third time (``SIGNOFF
+                                                           PASS ce_slice: 28 passed``) and ``make
+                                                           slice-measure`` ran again; the top's
+                                                           placement, tree and global route stood on
+                                                           their stamps, its placed checks passed again
+                                                           in every mode, and its detailed route, ECO,
+                                                           split stage, threshold swap and final stage
+                                                           ran (sections below)
+top-signoff-flat-verif          551eced     stopped        stopped by hand at 16:08, 5 minutes in,
+                                                           since the final top missed hold at FF by
+                                                           0.8 ps (section below)
+make top-final, by hand         e5c1576     running        the clone was brought to commit e5c1576,
+                                                           which adds the hold swap, and ``make
+                                                           top-final`` redoes the top from its
+                                                           threshold-swap stage
 ==============================  ==========  =============  ===========================================
 
 The top's floorplan failed because ``make signoff`` runs the top's flow
@@ -206,8 +214,9 @@ cell between them: ``u_hash_1.out_bucket[9]`` to crossbar register
 ``u_xbar.gen_bus[1].bus_word[265]`` (-0.8 ps, the capture clock 51 ps later
 than the launch), ``u_hash_1.out_data[188]`` to ``bus_word[188]`` (-0.3 ps)
 and ``u_job.snap_stalls[55]`` to the SI pin of ``u_mbist_ctl.result[8]``
-(-0.2 ps). The run goes on to the final stage and the top's sign-off on
-this database, whose timing check is expected to fail on it.
+(-0.2 ps). The final stage was built from this database, and the step
+with the top's sign-off, which would have failed on it, was stopped at
+16:08, five minutes in.
 
 A new script, ``flow/common/eco_hold.tcl``, now runs in the top's
 threshold-swap stage after the setup swap. For each path under a 1.0 ps
@@ -229,8 +238,11 @@ own (1 min 21 s at 4 threads), and read::
 Ten launching registers went from LVT to RVT, and hold at FF came to
 +1.2 ps with setup at SS unchanged at +0.2 ps, on the flow's own timing of
 the func constraints. The sign-off command's timing of that database was
-not run. The change alters the threshold-swap stage's stamp, so the
-resumed run redoes that stage and everything after it.
+not run. The change alters the threshold-swap stage's stamp, so the top
+is redone from that stage: the clone was brought to commit e5c1576 and
+``make top-final``, the last part of the top's flow step, was started in
+it at 16:09. The next ``make signoff SIGNOFF_RESUME=1`` finds the top's
+stages on their stamps and goes on to the sign-off step.
 
 Also seen while reading the threshold-swap script: its setup margin
 (``ECO_VT_SETUP_MARGIN``, 5 ps by its comment) is divided by 1,000 before

@@ -253,3 +253,39 @@ the timer finds no setup path under ``-slack_max 0.005`` and four under
 under the intended margin. It is left as it is for this release,
 since a change would rebuild the slice's final stage too, and stands as an
 open item.
+
+The final top from commit e5c1576
+---------------------------------
+
+``make top-final`` in the clone at commit e5c1576 (16:09 to 16:21) redid
+the threshold-swap stage, whose setup swap repeated the one above (23 cells
+to SLVT) and whose hold swap, at the flow's 10 threads, repeated the probe
+exactly (10 registers LVT to RVT; hold at FF +1.2 ps, setup at SS
++0.2 ps), and then the final stage and GDS. On that final top, by hand in
+the same clone before the stop:
+
+``make -j5 flat-timing flat-clock`` (16:27 to 16:38) passed both::
+
+    flat: func slow setup wns 4.8 tns 0.0 violations 0 (sign-off)
+    flat: func fast hold wns 1.2 tns 0.0 violations 0 (sign-off)
+    flat: shift slow setup wns 1442.4 tns 0.0 violations 0 (sign-off)
+    flat: shift fast hold wns 8.6 tns 0.0 violations 0 (sign-off)
+    flat: capture ... and bist ...: setup 4.8, hold 1.2, no violation
+    flat timing: PASS
+    flat: clock slow insertion max 592.1 mean 562.4 ps (limit 600 at slow, plan 540) (sign-off)
+    flat: clock slow spread of slice register and macro clock pins 65.1 ps (limit 100, plan 95) (sign-off)
+    flat: clock slow 11017 top registers at slice ports -15.0 to +19.6 ps about the slices' mean (limit 30) (sign-off)
+    flat: clock fast insertion max 424.7 mean 394.8 ps (limit 600 at slow, plan 540) (sign-off)
+    flat clock: PASS
+
+so the clock insertion is within its 600 ps limit on a final top for the
+first time, with the top registers at the slice ports well inside their
+30 ps (the ECO's clock step moved them from -29.0 ps before the ECO).
+
+``signoff run signoff/naturalist_ce.toml`` with the slice's views of this
+run and ``--only slack`` (a partial run, no sign-off) passed its 72 items
+in 354 s, with setup +0.2 ps at SS and hold +1.2 ps at FF in its figures
+(``setup_slack_ns=0.000211 hold_slack_ns=0.001154``). The top's full
+sign-off, ``make verif-all`` on its netlists, ``make top-measure``, the IR
+script and ``make handoff`` had not run at the stop; the next ``make
+signoff SIGNOFF_RESUME=1`` runs them.

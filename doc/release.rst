@@ -55,8 +55,11 @@ passed``). The top has been routed and taken through its routed ECO with
 0 markers. After its split stage it missed hold at FF by 0.8 ps, so the
 top's threshold-swap stage now also swaps the launching registers of paths
 under a 1 ps hold target to a slower flavour (+1.2 ps on that database),
-and the resumed run redoes the top from that stage. Its sign-off had not
-run when this was written.
+and the top was redone from that stage at commit e5c1576. On that final
+top ``make flat-clock`` passes with 592.1 ps of worst insertion at SS,
+``make flat-timing`` passes and the sign-off command's slack check passes
+(setup +0.2 ps, hold +1.2 ps). Its full sign-off had not run when this
+was written.
 
 Before it, a clean ``make signoff`` of commit d293524 ran its slice to the final views
 (about three hours with one resume) and was then stopped, because the top's
@@ -78,8 +81,8 @@ What stays open
 Item                                 Figure                                                Run or record
 ===================================  ====================================================  ========================
 clock insertion                      620.8 ps at the latest slice register against         ``naturalist_ce_split_2``
-                                     600 ps at SS; 591.5 ps on the routed top with the
-                                     redrawn H-tree, before its ECO                        ``naturalist_ce_route_6``
+                                     600 ps at SS; 592.1 ps on the final top with the
+                                     redrawn H-tree, not yet signed off in full            ``release_1``
 hold margin at the top               +0.1 ps at FF                                         ``naturalist_ce_split_2``
 bump map                             1.93% on VDD with the rails alternating on one        ``naturalist_ce_bumps_1``
                                      50 um array, against the top's 1.8%
@@ -87,9 +90,9 @@ top mutant survivor 13               its extra writes checked in twelve bench ru
                                      proved
 top control survivors 95 and 98      port behaviour that the specification leaves free,    ``runs/mutants.rst``
                                      argued and simulated, not proved
-release run                          ``release_1`` under way at commit 551eced: slice      ``release_1``
-                                     flow and slice sign-off passed, also with the
-                                     release bars; the top routed and through its ECO
+release run                          ``release_1`` under way, top at commit e5c1576:       ``release_1``
+                                     slice sign-off passed, also with the release
+                                     bars; the top's full sign-off and after not run
 ===================================  ====================================================  ========================
 
 The SRAM macros are empty cells in every GDS, and their timing and power

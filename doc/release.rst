@@ -58,7 +58,10 @@ under a 1 ps hold target to a slower flavour (+1.2 ps on that database),
 and the top was redone from that stage at commit e5c1576. On that final
 top ``make flat-clock`` passes with 592.1 ps of worst insertion at SS,
 ``make flat-timing`` passes and the sign-off command's slack check passes
-(setup +0.2 ps, hold +1.2 ps). Its full sign-off had not run when this
+(setup +0.2 ps, hold +1.2 ps), but its electrical check fails on one pin
+over the slew limit (0.350 ns against 0.32 ns, the load of the input port
+``scan_mode``), so the split stage now splits port-driven nets too and the
+top is redone from that stage. Its full sign-off had not run when this
 was written.
 
 Before it, a clean ``make signoff`` of commit d293524 ran its slice to the final views

@@ -289,3 +289,33 @@ in 354 s, with setup +0.2 ps at SS and hold +1.2 ps at FF in its figures
 sign-off, ``make verif-all`` on its netlists, ``make top-measure``, the IR
 script and ``make handoff`` had not run at the stop; the next ``make
 signoff SIGNOFF_RESUME=1`` runs them.
+
+A second partial sign-off run, ``--only electrical,clocks,corners,parasitics``
+with ``-j 8`` (16:41 to 16:48), failed the electrical check on one pin::
+
+    FAIL  electrical   17 of 25 items passed, 376 s
+            fail slew/func/SS: 1 pins over; worst _51610_/A 0.3501 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst _51610_/A 0.3223 ns (at most 0.32)
+            (the same pin in shift, capture and bist)
+    PASS  parasitics   3 of 3 items passed, 378 s
+    PASS  corners      17 of 17 items passed, 379 s
+
+``_51610_`` is the one load of the input port ``scan_mode``, an inverter
+on the west side (the halfway point from the port's pin to it lies on the
+die's west edge, at y = 146.6 um). The
+split stage had listed the pin, but it splits only nets with a single cell
+driver and logged ``scan_mode has no single cell driver, left``; the routed
+ECO marks input port nets dont-touch to keep its hold repair off them. The
+clocks check had not reported when the session stopped.
+
+The split stage (``flow/common/eco_split.tcl``) now also splits a net
+driven by one input port, from the port's pin location, after taking the
+dont-touch mark off that net, and keeps every repeater's point at least
+2 um inside the core so that the legaliser can place it. Its listing and
+insertion part, cut off before legalisation and routing, was run from
+main's checkout on this run's ECO database: it put the same 14 repeaters
+at the same points as before and a fifteenth on ``scan_mode`` at
+(3.1, 146.6) um. The legalisation, route and slew of the changed stage
+have not run. The change alters the split stage's stamp, so the next
+resume redoes the top from its split stage (about 1 h 50 min with the
+threshold swap and final stage) before the sign-off step.

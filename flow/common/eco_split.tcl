@@ -95,12 +95,26 @@ dict for {net_name pins} $split_nets {
     set net [get_nets $net_name]
     set loads [lsort -unique $pins]
     set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-        puts "eco_split: $net_name has no single cell driver, left"
+    set ports [get_ports -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $driver] == 1 && [llength $ports] == 0} {
+        set db_driver [sta::sta_to_db_pin $driver]
+        lassign [$db_driver getAvgXY] found driver_x driver_y
+    } elseif {[llength $driver] == 0 && [llength $ports] == 1} {
+        # An input port drives the net, from its pin on the die's edge. The
+        # routed ECO keeps port nets out of its hold repair, which marks
+        # them dont-touch in the database, so the mark comes off here.
+        # Run release_1 left scan_mode so, at 0.350 ns on its one load.
+        set bterm [$block findBTerm [get_full_name $ports]]
+        lassign [$bterm getFirstPinLocation] found driver_x driver_y
+        if {!$found} {
+            puts "eco_split: $net_name has no placed port pin, left"
+            continue
+        }
+        unset_dont_touch $net
+    } else {
+        puts "eco_split: $net_name has no single driver, left"
         continue
     }
-    set db_driver [sta::sta_to_db_pin $driver]
-    lassign [$db_driver getAvgXY] found driver_x driver_y
     set load_x 0.0
     set load_y 0.0
     foreach load $loads {
@@ -149,7 +163,12 @@ dict for {net_name pins} $split_nets {
         puts "eco_split: $net_name has no point off the macros halfway, left"
         continue
     }
+    # A port's pin lies on the die's edge, outside the rows, so keep the
+    # point inside the core for the legaliser
     lassign $point x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
 

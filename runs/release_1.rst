@@ -306,7 +306,9 @@ die's west edge, at y = 146.6 um). The
 split stage had listed the pin, but it splits only nets with a single cell
 driver and logged ``scan_mode has no single cell driver, left``; the routed
 ECO marks input port nets dont-touch to keep its hold repair off them. The
-clocks check had not reported when the session stopped.
+same run's clocks check passed (``PASS  clocks  44 of 44 items passed,
+1493 s``), and it ended ``SIGNOFF FAIL naturalist_ce (not signed off): 3
+passed; failed: electrical``, the other checks not run.
 
 The split stage (``flow/common/eco_split.tcl``) now also splits a net
 driven by one input port, from the port's pin location, after taking the

@@ -54,7 +54,6 @@ slice-check:
 	$(SLICE_ORFS) vars
 	set -o pipefail; for mode in $(SLICE_MODES); do \
 	  echo "== placed gate: $$mode"; \
-	  if [ $$mode = shift ]; then export CHECK_SE_HELD=1; else unset CHECK_SE_HELD; fi; \
 	  CHECK_VARS=$(SLICE_VARS).tcl CHECK_ODB=$(SLICE_WORK)/placed.odb CHECK_SDC=constraints/ce_slice_$$mode.sdc \
 	    openroad -exit -no_init -threads $(SLICE_THREADS) flow/common/check_placed.tcl > $(SLICE_WORK)/check_$$mode.log 2>&1 || { tail -20 $(SLICE_WORK)/check_$$mode.log; exit 1; }; \
 	  if sed -n '/constraints begin/,/constraints end/p' $(SLICE_WORK)/check_$$mode.log | grep -E 'WARNING STA|ERROR'; then exit 1; fi; \

@@ -104,7 +104,6 @@ top-check:
 	$(TOP_ORFS) vars
 	set -o pipefail; for mode in $(TOP_MODES); do \
 	  echo "== placed top: $$mode"; \
-	  if [ $$mode = shift ]; then export CHECK_SE_HELD=1; else unset CHECK_SE_HELD; fi; \
 	  CHECK_VARS=$(TOP_VARS) CHECK_ODB=$(TOP_WORK)/placed.odb CHECK_SDC=constraints/naturalist_ce_$$mode.sdc \
 	    openroad -exit -no_init -threads $(TOP_THREADS) flow/common/check_placed.tcl > $(TOP_WORK)/check_$$mode.log 2>&1 || { tail -20 $(TOP_WORK)/check_$$mode.log; exit 1; }; \
 	  if sed -n '/constraints begin/,/constraints end/p' $(TOP_WORK)/check_$$mode.log | grep -E 'WARNING STA|ERROR'; then exit 1; fi; \

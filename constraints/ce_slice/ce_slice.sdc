@@ -25,10 +25,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Test controls
-# Hold scan_en for each sign-off mode. The flow leaves it free.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ni {flow views}} {
+# scan_en is low in func, capture and bist. Shift leaves it free, so that
+# its transition is timed from the port to every SE pin and clock-gate test
+# enable at the shift period, against the 40% budget under Scan below; with
+# it free, shift times the D inputs at the shift period too. The flow and
+# the views leave it free as well.
+if {$mode ni {shift flow views}} {
+    # Hold scan_en low in func, capture and bist
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -43,11 +43,11 @@ set_max_transition 320 [current_design]
 # Hold scan_mode static at the mode's value
 set_case_analysis $scan_mode_value [get_ports scan_mode]
 
-# Hold scan_en for each sign-off mode. The flow leaves it free.
-if {$mode eq "shift"} {
-    # Shift the chains in shift
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "flow"} {
+# scan_en is low in function, capture and BIST. Shift leaves it free, so
+# that its transition is timed from the port to every SE pin and clock-gate
+# test enable, in the top and through the slice views, at the shift period
+# against the 40% budget under Scan below. The flow leaves it free as well.
+if {$mode ni {shift flow}} {
     # Hold scan_en low in function, capture and BIST
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -115,11 +115,14 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # The flow leaves scan_en free so that the shift paths get hold repair. It
 # changes only at the shift rate and is held through every at-speed pulse,
-# so the flow gives its paths the shift period, ten clk cycles, rather than
-# buffer its 17,000 loads across the die for one cycle.
+# so rather than buffer its 17,000 loads across the die for one clk cycle,
+# the flow gives its paths what shift leaves them: the shift period of ten
+# clk cycles less the 40% input budget there. The bound counts this mode's
+# own input delay, so it is that delay more.
 if {$mode eq "flow"} {
-    # Give scan_en paths the shift period, to registers on clk and hclk alike
-    set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en]
+    # Give scan_en paths the shift mode's 6 ns on chip, to registers on clk and hclk alike
+    set shift_period [expr {10 * $clk_period}]
+    set_max_delay [expr {0.6 * $shift_period + $scan_budget}] -from [get_ports scan_en]
 }
 
 # Resets

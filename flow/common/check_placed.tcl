@@ -18,68 +18,19 @@ read_sdc $::env(CHECK_SDC)
 puts "check_placed: constraints end"
 
 # Find unconstrained endpoints and other gaps in the constraints
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, as in
-# shift. With CHECK_SE_HELD set, an endpoint clocked through a clock gate,
-# or fed through buffers by a register that is, is left to sign-off, which
-# times those registers. Any other is a failure.
 sta::with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks
 }
-set gated_clocks {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gated_clocks [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
-set excused 0
 set unexplained {}
 foreach line [split $setup_report \n] {
     set pin [string trim $line]
     if {$pin eq "" || [string match Warning:* $pin]} continue
-    set sta_pin [sta::find_pin $pin]
-    set iterm [expr {$sta_pin eq "NULL" || $sta_pin eq "" ? "NULL" : [sta::sta_to_db_pin $sta_pin]}]
-    set gated 0
-    set net NULL
-    if {$iterm ne "NULL" && $iterm ne "" && [info exists ::env(CHECK_SE_HELD)]} {
-        set clock_pin [[$iterm getInst] findITerm CLK]
-        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [[$clock_pin getNet] getName] in $gated_clocks} {
-            set gated 1
-        }
-        set net [$iterm getNet]
-    } elseif {[info exists ::env(CHECK_SE_HELD)] && [$block findBTerm $pin] ne "NULL"} {
-        # An output port fed through buffers by a gated register
-        set net [[$block findBTerm $pin] getNet]
-    }
-    if {$net ne "NULL"} {
-        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-            set driver ""
-            foreach candidate [$net getITerms] {
-                if {[$candidate isOutputSignal]} {
-                    set driver [$candidate getInst]
-                }
-            }
-            if {$driver eq ""} break
-            set driver_clock [$driver findITerm CLK]
-            if {$driver_clock ne "NULL"} {
-                if {[$driver_clock getNet] ne "NULL" && [[$driver_clock getNet] getName] in $gated_clocks} {
-                    set gated 1
-                }
-                break
-            }
-            if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
-            set net [[$driver findITerm A] getNet]
-        }
-    }
-    if {$gated} {
-        incr excused
-    } else {
-        lappend unexplained $pin
-    }
+    lappend unexplained $pin
 }
 if {[llength $unexplained]} {
     lappend failures "[llength $unexplained] unconstrained endpoints or other gaps, such as [lrange $unexplained 0 4]"
 }
-puts "check_placed: [llength $unexplained] unconstrained endpoints, $excused behind clock gates held open by SE"
+puts "check_placed: [llength $unexplained] unconstrained endpoints"
 
 # Check every macro: placed and fixed, inside the core, on the
 # manufacturing grid and clear of the others

@@ -120,6 +120,10 @@ Port                                                    Dir    Width  Clock     
 ``scan_out``                                            out    4      ``clk``     scan chain outputs
 ======================================================  =====  =====  ==========  ==================================================
 
+The three clocks have no phase relation. ``clk`` and ``hclk`` may run below
+their rated frequencies, with the ``hclk`` period from 2/3 to 3 times the
+``clk`` period.
+
 In function mode you must hold ``scan_en`` and ``scan_mode`` at 0.
 
 Record input streams
@@ -176,15 +180,15 @@ Capture-IR loads 4'b0101. Test-Logic-Reset selects ``IDCODE``. ``tdo``
 changes on the falling edge of ``tck`` and ``tdo_en`` is high only in
 Shift-IR and Shift-DR. Data shifts in and out least significant bit first.
 
-============  =========  ============  ===============================================================
+============  =========  ============  ==================================================================
 Code          Name       DR length     Function
-============  =========  ============  ===============================================================
+============  =========  ============  ==================================================================
 4'b0001       IDCODE     32            captures 32'h1CE0_0A63
-4'b1000       MBIST      1             Update-DR with the bit at 1 requests a memory BIST run
+4'b1000       MBIST      1             captures 0. Update-DR with the bit at 1 requests a memory BIST run
 4'b1001       MBIST_RES  68            captures the BIST result word below
 4'b1111       BYPASS     1             captures 0
 others                   1             as BYPASS
-============  =========  ============  ===============================================================
+============  =========  ============  ==================================================================
 
 The TAP raises the BIST request on the second rising edge of ``tck`` after
 Update-DR and takes the answer through a two-stage synchronizer on ``tck``.
@@ -237,6 +241,8 @@ Address    Name            Access  Reset             Contents
 12'h05C    ``STALLS67``    RO      0                 slices 6 and 7
 =========  ==============  ======  ================  ==========================================================
 
+Bits that a row does not list read as 0 and ignore writes.
+
 ``STATUS`` bits:
 
 ====  ================  ======================================================================
@@ -245,7 +251,7 @@ Bit   Name              Meaning
 0     core_reset        the core is in reset
 1     busy              a START is waiting for its answer, or a job is running
 2     done              the last job has sent its last beat
-3     aborted           the last job was ended by ABORT
+3     aborted           the last job was ended by ABORT, set when the ABORT takes effect
 4     bist_busy         a memory BIST run is in progress
 5     bist_done         a memory BIST run has completed since the core reset
 6     start_refused     the last START was refused because a job or BIST was running
@@ -270,8 +276,8 @@ Job sequence
 ------------
 
 1. Write ``SEED`` and ``CTRL``, then write 1 to ``CMD`` bit 0 (START). The
-   seed and the input enables are copied into the core when the start is
-   granted, so a later write to them applies to the next job.
+   seed and the input enables are taken when the START is sent to the core,
+   so a later write to them applies to the next job.
 2. The start is granted when no job and no BIST run is in progress. A refused
    start sets ``STATUS.start_refused`` and does nothing else. A granted start
    clears ``start_refused``, ``done`` and ``aborted`` and the counters.
@@ -372,7 +378,8 @@ Reset        Minimum length               Effect and first access
                                           BIST run in progress continues. ``hreadyout`` is low from ``hresetn``
                                           falling until the second rising edge of ``hclk`` after it rises, so a
                                           transfer started in the first cycle after reset waits and then
-                                          completes normally.
+                                          completes normally. A START written within 2 ``hclk`` cycles before
+                                          ``hresetn`` falls may be lost, with no answer and no status bit.
 ``trst_n``   20 ns, with or without       Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears
              ``tck``                      MBIST_RES. A BIST run in progress continues and its results still
                                           reach ``BIST_FAIL0`` and ``BIST_FAIL1``. ``tck`` may pulse at once
@@ -383,7 +390,9 @@ Requests that cross into the core and are waiting when the core is reset
 are answered as lost: a START sets ``STATUS.start_lost``, and a BIST
 request sets the TAP's aborted bit. The request channel is usable again at
 once. A request that is raised while the core is in reset is answered in the
-same way when the core leaves reset.
+same way when the core leaves reset. A START is sent on the ``hclk`` edge
+after the one that completes its write, so one written on the last edge
+before ``hclk`` stops is sent when ``hclk`` runs again.
 
 The minimum length of a slice's own ``rst_n`` is given with the slice ports
 below.
@@ -395,9 +404,9 @@ The top drives every slice input from a register in the spine and samples
 every slice output in a register. The slice registers every input at its
 port and drives every output from a register. All ports are on ``clk``.
 
-=================  =====  =====  =============================================================
+=================  =====  =====  ==========================================================================================================
 Port               Dir    Width  Function
-=================  =====  =====  =============================================================
+=================  =====  =====  ==========================================================================================================
 ``clk``            in     1      core clock
 ``rst_n``          in     1      synchronous reset, active low, from a register at the top
 ``in0_valid``      in     1      a record for this slice on input bus 0
@@ -409,7 +418,7 @@ Port               Dir    Width  Function
 ``out_valid``      out    1      a beat for the collector
 ``out_data``       out    256    the record
 ``out_user``       out    11     bit 10 unresolved, bits 9:0 {bank, line}
-``out_end``        out    1      one cycle after the last drained beat, with ``out_valid`` low
+``out_end``        out    1      one cycle, after all 1,024 lines have been read and the last drained beat has left, with ``out_valid`` low
 ``out_credit``     in     1      one cycle per freed slot of the collector's queue
 ``ctl_start``      in     1      one cycle: clear the table and the window, forget end markers
 ``ctl_drain``      in     1      one cycle: send every non-free line in line order
@@ -423,7 +432,7 @@ Port               Dir    Width  Function
 ``scan_en``        in     1      scan shift enable
 ``scan_in``        in     4      scan chain inputs
 ``scan_out``       out    4      scan chain outputs
-=================  =====  =====  =============================================================
+=================  =====  =====  ==========================================================================================================
 
 The slice's ``rst_n`` must be low for at least one ``clk`` cycle. The slice
 registers it at its port, as it does every other input, so the reset acts one

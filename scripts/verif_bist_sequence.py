@@ -5,7 +5,7 @@ import sys
 
 INSTRUCTIONS = [
     ("IDCODE", 0b0001, 32, "captures 32'h1CE0_0A63"),
-    ("MBIST", 0b1000, 1, "Update-DR with 1 requests a run"),
+    ("MBIST", 0b1000, 1, "captures 0. Update-DR with the bit at 1 requests a memory BIST run"),
     ("MBIST_RES", 0b1001, 68, "captures the result word"),
     ("BYPASS", 0b1111, 1, "captures 0"),
 ]
@@ -85,12 +85,12 @@ def top_document():
              "Instructions",
              "------------",
              "",
-             "============  =========  ==========  ========================================",
+             "============  =========  ==========  ===================================================================",
              "Name          Code       DR length   Function",
-             "============  =========  ==========  ========================================"]
+             "============  =========  ==========  ==================================================================="]
     for name, code, length, function in INSTRUCTIONS:
         lines.append(f"{name:<12}  4'b{code:04b}    {length:<10}  {function}")
-    lines += ["============  =========  ==========  ========================================",
+    lines += ["============  =========  ==========  ===================================================================",
               "",
               "Capture-IR loads 4'b0101. Other codes act as BYPASS.",
               "",

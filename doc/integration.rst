@@ -246,6 +246,14 @@ flip-flops each (traced through the final netlists of that run and of
 at 100 MHz. ``scan_in`` is timed from ``hclk``, since each chain starts
 with the register port's flip-flops, and ``scan_out`` from ``clk``.
 
+``scan_en`` is timed in shift at the slow and fast corners from its pin to
+every scan enable and clock-gate test enable in the block, against the scan
+ports' budget above. It may change up to 4 ns after a rising edge of
+``clk``, and the block settles it within the 6 ns that remain. Your test
+program must let at least 6 ns pass between a change of ``scan_en`` and the
+next rising edge of ``clk`` or ``hclk``. This holds in capture as well,
+where the first pulse follows the fall of ``scan_en``.
+
 To join a chip chain, note that:
 
 - a chip segment on another clock tree that takes ``scan_out[k]`` must

@@ -178,7 +178,9 @@ In shift, ``clk`` and ``hclk`` come from one tester source in phase and are
 timed as synchronous. Setup uncertainty is 30 ps and hold uncertainty 10 ps in
 all modes. Timing uses 5% on-chip variation early and late. In capture,
 ``scan_en`` is held low while the at-speed pulses run, because it changes
-only at the slow shift rate.
+only at the slow shift rate. Shift timing leaves ``scan_en`` free, so its
+paths from the pin to every scan enable and clock-gate test enable are timed
+at the shift period against the 40% input budget of the scan pins.
 
 Clock tree
 ~~~~~~~~~~

@@ -77,12 +77,12 @@
       "+test=workload +seed=1",
       "+test=collide +seed=1",
       "+test=order +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=regs +seed=1",
+      "+test=backpressure+abort_backpressure +seed=1",
+      "+test=regs+irq_job_end +seed=1",
       "+test=bist +seed=1 +fault_macro=53 +disturb_bank=0",
       "+test=control +seed=1",
       "+test=reset_core +seed=1",
-      "+test=reset_other +seed=1",
+      "+test=reset_other+bus_reset_access +seed=1",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2 +sweep=start",
       "+test=reset_min +seed=3 +sweep=bist"

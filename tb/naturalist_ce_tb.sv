@@ -137,8 +137,18 @@ module naturalist_ce_tb;
   logic [3:0] scan_in;
   wire [3:0] scan_out;
 
-  // Connect the single slave's ready loop
-  assign hready = hreadyout;
+  // Register port bus: the engine alone, or beside a default slave
+  bit bus_shared;
+  logic data_phase_engine;
+
+  // Follow which slave owns the data phase, as the bus decoder does
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) data_phase_engine <= 1'b0;
+    else if (hready) data_phase_engine <= hsel;
+  end
+
+  // The bench sends the default slave only IDLE transfers, which it answers at once
+  assign hready = bus_shared && !data_phase_engine ? 1'b1 : hreadyout;
 
   naturalist_ce dut (
     .clk(clk),
@@ -746,10 +756,10 @@ module naturalist_ce_tb;
     // Wait for the address phase to be taken
     waits = 0;
     @(posedge hclk);
-    while (hreadyout !== 1'b1) begin
+    while (hready !== 1'b1) begin
       waits = waits + 1;
       if (waits > 200) begin
-        fail($sformatf("AHB: hreadyout stayed low for %0d cycles in the address phase", waits));
+        fail($sformatf("AHB: hready stayed low for %0d cycles in the address phase", waits));
         break;
       end
       @(posedge hclk);
@@ -766,11 +776,11 @@ module naturalist_ce_tb;
     waits = 0;
     error_first = 0;
     @(posedge hclk);
-    while (hreadyout !== 1'b1) begin
+    while (hready !== 1'b1) begin
       if (hresp === 1'b1 && waits == 0) error_first = 1;
       waits = waits + 1;
       if (waits > 200) begin
-        fail("AHB: hreadyout stayed low for 200 cycles in the data phase");
+        fail("AHB: hready stayed low for 200 cycles in the data phase");
         break;
       end
       @(posedge hclk);
@@ -1138,7 +1148,7 @@ module naturalist_ce_tb;
   bit hreset_checking;
 
   // Hold hresetn low for a number of hclk rising edges and check hreadyout
-  task automatic pulse_hclk_reset(input int edges, input string what);
+  task automatic pulse_hclk_reset(input int edges, input string what, input real release_fraction = 0.3);
     hresetn = 1'b0;
     #0.05;
     if (hreadyout !== 1'b0) fail($sformatf("%s: hreadyout %b just after hresetn fell", what, hreadyout));
@@ -1147,7 +1157,7 @@ module naturalist_ce_tb;
       if (hreadyout !== 1'b0) fail($sformatf("%s: hreadyout high during hresetn", what));
       if (edge_count >= 2 && irq !== 1'b0) fail($sformatf("%s: irq still high %0d hclk edges into hresetn", what, edge_count));
     end
-    #(hclk_period * 0.3);
+    #(hclk_period * release_fraction);
     hresetn = 1'b1;
     seed_written = SEED_RESET;
     ctrl_written = 2'b11;
@@ -1210,14 +1220,19 @@ module naturalist_ce_tb;
     ahb_write(ADDR_CTRL, {30'd0, model_enables});
   endtask
 
-  // Write START and open the job
-  task automatic job_start(input int state = JOB_OPEN, input logic [31:0] command = 32'd1);
+  // Open the bench's record of a job with the registered settings
+  function automatic void job_open(int state);
     job_reset_record();
     job_seed = seed_written;
     job_enables = ctrl_written;
     job_state = state;
     drive_on[0] = 1;
     drive_on[1] = 1;
+  endfunction
+
+  // Write START and open the job
+  task automatic job_start(input int state = JOB_OPEN, input logic [31:0] command = 32'd1);
+    job_open(state);
     ahb_write(ADDR_CMD, command);
     job_start_cycle = clk_cycle;
     note($sformatf("%s: START written (seed %h, inputs %b)", job_name, job_seed, job_enables));
@@ -1760,6 +1775,142 @@ module naturalist_ce_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run 4, second test: ABORT while the inputs are held back
+  // ------------------------------------------------------------------
+
+  localparam logic [31:0] ABORT_SEED = 32'h3C6E_F373;
+  localparam int ABORT_RECORDS = 400;
+  localparam int ABORT_CREDIT_TRIES = 8;
+  localparam int ABORT_CREDIT_AFTER = 40;
+  localparam int ABORT_OUTPUT_TRIES = 8;
+  localparam int ABORT_OUTPUT_HELD = 32;
+
+  // Empty both beat lists
+  function automatic void stimulus_clear();
+    for (int i = 0; i <= STIMULUS_DEPTH; i++) begin
+      stimulus0[i] = '0;
+      stimulus1[i] = '0;
+    end
+    beat_count[0] = 0;
+    beat_count[1] = 0;
+  endfunction
+
+  // Append one put whose key has the given home bucket to an input
+  function automatic void abort_beat(int index, logic [12:0] bucket);
+    logic [255:0] record;
+    record = {random32(), random32(), 8'h01, 24'(random32()), random32(), key_for_bucket(bucket, ABORT_SEED)};
+    beat_count[index] = beat_count[index] + 1;
+    if (index == 0) stimulus0[beat_count[index]] = {3'd0, 1'b0, 12'd0, record};
+    else stimulus1[beat_count[index]] = {3'd0, 1'b0, 12'd0, record};
+  endfunction
+
+  // Close both beat lists; neither sends tlast, so only ABORT ends ingest
+  function automatic void abort_job_finish(string name);
+    stimulus0[0] = 272'(beat_count[0]);
+    stimulus1[0] = 272'(beat_count[1]);
+    model_seed = ABORT_SEED;
+    model_enables = 2'b11;
+    job_name = name;
+    drivers_rewind();
+  endfunction
+
+  // Keys of one slice on both inputs, more records than the slice takes,
+  // so that its ingress credits hold both inputs back
+  function automatic void abort_credit_job_make(int slice, string name);
+    stimulus_clear();
+    for (int n = 0; n < ABORT_RECORDS; n++) begin
+      abort_beat(0, {3'(slice), 10'(random32())});
+      abort_beat(1, {3'(slice), 10'(random32())});
+    end
+    abort_job_finish(name);
+  endfunction
+
+  // Keys of eight homes, one in each slice, so that all but the first four
+  // keys of each home leave unresolved
+  function automatic void abort_output_job_make(string name);
+    stimulus_clear();
+    for (int n = 0; n < ABORT_RECORDS; n++) begin
+      for (int i = 0; i < 2; i++) begin
+        int slice;
+        slice = random_range(0, 7);
+        abort_beat(i, {3'(slice), 2'(slice), 8'(29 * slice + 3)});
+      end
+    end
+    abort_job_finish(name);
+  endfunction
+
+  // Write ABORT and note its cycle for the tready check
+  task automatic write_abort();
+    ahb_write(ADDR_CMD, 32'h2);
+    job_abort_written = 1;
+    job_abort_cycle = clk_cycle;
+  endtask
+
+  // Count the cycles after the first accepted beat in which an input holds a beat that is not taken
+  task automatic clk_wait_counting_held(input int cycles, inout int held [2]);
+    repeat (cycles) begin
+      @(posedge clk);
+      for (int i = 0; i < 2; i++) begin
+        if (accepted_total > 0 && in_valid[i] === 1'b1 && in_ready[i] !== 1'b1) held[i] = held[i] + 1;
+      end
+    end
+  endtask
+
+  // Let an aborted job drain, then check every accepted record and the counters
+  task automatic abort_job_check(input string what, input int held [2]);
+    job_wait_output(60000, what);
+    note($sformatf("%s: %0d records accepted, %0d beats out, inputs held back %0d and %0d cycles before ABORT", what,
+                   accepted_total, out_data.size(), held[0], held[1]));
+    if (held[0] == 0 || held[1] == 0) note($sformatf("%s: NOTE an input was never held back, the backpressure case was not reached", what));
+    check_output_rules(what, 0);
+    job_check_registers(what, 1, 0);
+    job_close();
+  endtask
+
+  task automatic test_abort_backpressure();
+    int held [2];
+    string name;
+
+    // Credit backpressure, ABORT one cycle later in each job and idle input cycles in every other job
+    note("abort_backpressure: keys of one slice on both inputs, ABORT under credit backpressure");
+    ready_mode = READY_HIGH;
+    for (int attempt = 0; attempt < ABORT_CREDIT_TRIES; attempt++) begin
+      name = $sformatf("abort_credit_%0d", attempt);
+      extra_gap_percent = attempt % 2 ? 25 : 0;
+      abort_credit_job_make(attempt, name);
+      job_program();
+      job_start();
+      held = '{0, 0};
+      while (accepted_total < ABORT_CREDIT_AFTER && clk_cycle < job_start_cycle + 4000) clk_wait_counting_held(1, held);
+      clk_wait_counting_held(attempt, held);
+      write_abort();
+      abort_job_check(name, held);
+    end
+
+    // Output taken in few cycles while unresolved records wait, ABORT, then released
+    extra_gap_percent = 0;
+    note("abort_backpressure: unresolved records on an output that is mostly held, ABORT, then the output released");
+    for (int attempt = 0; attempt < ABORT_OUTPUT_TRIES; attempt++) begin
+      name = $sformatf("abort_output_%0d", attempt);
+      abort_output_job_make(name);
+      job_program();
+      ready_mode = READY_RANDOM;
+      ready_percent = 5 + 5 * (attempt % 4);
+      job_start();
+      held = '{0, 0};
+      while ((held[0] < ABORT_OUTPUT_HELD || held[1] < ABORT_OUTPUT_HELD) && clk_cycle < job_start_cycle + 20000)
+        clk_wait_counting_held(1, held);
+      clk_wait_counting_held(attempt, held);
+      write_abort();
+      note($sformatf("%s: ABORT after %0d records with m_axis_tready high in %0d%% of cycles", name, accepted_total, ready_percent));
+      clk_wait(200);
+      ready_mode = READY_HIGH;
+      abort_job_check(name, held);
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  // ------------------------------------------------------------------
   // Run 5: register port
   // ------------------------------------------------------------------
 
@@ -1994,6 +2145,99 @@ module naturalist_ce_tb;
     note("regs: START within four cycles of the end of a BIST run");
     sweep_start_after_bist();
   endtask
+
+  // ------------------------------------------------------------------
+  // Run 5, second test: job-end interrupts with the next START close behind
+  // ------------------------------------------------------------------
+
+  localparam int IRQ_JOBS = 33;
+
+  int irq_rises;
+  logic irq_before;
+
+  // Count rising edges of irq
+  always @(posedge hclk) begin
+    if (irq === 1'b1 && irq_before === 1'b0) irq_rises = irq_rises + 1;
+    irq_before = irq;
+  end
+
+  // Write START so that its data phase ends on the given hclk edge from now
+  task automatic start_on_edge(input int edge_number);
+    job_open(JOB_OPEN);
+    repeat (edge_number - 2) @(posedge hclk);
+    #0.2;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = ADDR_CMD;
+    hsize = 3'b010;
+    @(posedge hclk);
+    if (hready !== 1'b1) fail("START: the idle bus did not take the address phase");
+    #0.2;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h1;
+    @(posedge hclk);
+    if (hready !== 1'b1 || hresp !== 1'b0) fail($sformatf("START: the write ends with hready %b hresp %b", hready, hresp));
+    job_start_cycle = clk_cycle;
+  endtask
+
+  task automatic test_irq_job_end();
+    int rises_mark;
+    int gap;
+    logic [31:0] value;
+    bit seen;
+    string name;
+    ready_mode = READY_HIGH;
+    note("irq_job_end: jobs with both inputs disabled, each START 2 to 8 hclk cycles after the last beat before it");
+
+    // Let the events of earlier work arrive, then clear them
+    wait_status(32'h0000_0012, 32'h0, 8000, "irq_job_end: idle", seen);
+    hclk_wait(60);
+    ahb_write(ADDR_IRQ_STATUS, 32'h3);
+    ahb_expect(ADDR_IRQ_STATUS, 32'h1, 32'h0, "irq_job_end: IRQ_STATUS bit 0 before the first job");
+    ahb_write(ADDR_IRQ_ENABLE, 32'h1);
+    job_load("control_none");
+    job_program();
+    rises_mark = irq_rises;
+    job_start();
+    for (int job = 0; job < IRQ_JOBS; job++) begin
+      name = $sformatf("irq_job_end job %0d", job);
+
+      // Wake in the time step of the last beat
+      wait (job_output_done || clk_cycle > job_start_cycle + 20000);
+      if (!job_output_done) fail($sformatf("%s: no tlast beat within 20000 cycles", name));
+      check_output_rules(name, 1);
+      job_close();
+
+      // Write the next START a few hclk cycles after the last beat
+      if (job < IRQ_JOBS - 1) begin
+        gap = 2 + job % 7;
+        start_on_edge(gap);
+        note($sformatf("%s: next START written on the hclk edge %0d after the last beat", name, gap));
+      end
+
+      // Wait for the job's end in IRQ_STATUS
+      seen = 0;
+      for (int poll = 0; poll < 60 && !seen; poll++) begin
+        ahb_read(ADDR_IRQ_STATUS, value);
+        seen = value[0];
+      end
+      if (!seen) fail($sformatf("%s: IRQ_STATUS bit 0 was not set by the job's end", name));
+      else check_irq(1, name);
+      if (irq_rises != rises_mark + 1) fail($sformatf("%s: irq rose %0d times for one job end", name, irq_rises - rises_mark));
+
+      // Clear bit 0 and see that it stays clear until the next job end
+      ahb_write(ADDR_IRQ_STATUS, 32'h1);
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1, 32'h0, {name, ": IRQ_STATUS after clearing bit 0"});
+      check_irq(0, {name, ": bit 0 cleared"});
+      hclk_wait(100);
+      ahb_expect(ADDR_IRQ_STATUS, 32'h1, 32'h0, {name, ": IRQ_STATUS 100 hclk cycles after clearing"});
+      rises_mark = irq_rises;
+    end
+    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
   // ------------------------------------------------------------------
   // Run 6: TAP and memory BIST
   // ------------------------------------------------------------------
@@ -2719,6 +2963,104 @@ module naturalist_ce_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run 9, second test: register transfers on the first edges after hresetn
+  // ------------------------------------------------------------------
+
+  // Reset the register port and start a word transfer with its address
+  // phase on the given hclk edge after the release. The bus is idle and
+  // the default slave owns it until then. A write is followed at once by a
+  // read of the same address, whose data the task returns.
+  task automatic transfer_after_hclk_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                           input int edge_number, input real release_fraction, input string what,
+                                           output logic [31:0] read_data);
+    int waits;
+    int read_waits;
+    @(posedge hclk);
+    #(hclk_period * 0.41);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    pulse_hclk_reset(4, what, release_fraction);
+
+    // Keep the bus idle up to the chosen edge
+    for (int edge_count = 1; edge_count < edge_number; edge_count++) begin
+      @(posedge hclk);
+      #0.2;
+    end
+
+    // Address phase
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr = address;
+    hsize = 3'b010;
+    hburst = 3'(random32());
+    hprot = 4'(random32());
+    @(posedge hclk);
+    if (hready !== 1'b1) fail($sformatf("%s: the bus did not take the address phase", what));
+    #0.2;
+    hwdata = write ? data : random32();
+    if (write) begin
+      hwrite = 1'b0;
+    end else begin
+      hsel = 1'b0;
+      htrans = 2'b00;
+    end
+
+    // Data phase, with any number of wait states up to 20
+    waits = 0;
+    @(posedge hclk);
+    while (hready !== 1'b1 && waits < 20) begin
+      waits = waits + 1;
+      @(posedge hclk);
+    end
+    if (hready !== 1'b1 || hresp !== 1'b0) fail($sformatf("%s: data phase ends with hready %b hresp %b after %0d wait states", what, hready, hresp, waits));
+    read_data = hrdata;
+    #0.2;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = random32();
+
+    // Data phase of the read that follows a write
+    read_waits = 0;
+    if (write) begin
+      @(posedge hclk);
+      while (hready !== 1'b1 && read_waits < 20) begin
+        read_waits = read_waits + 1;
+        @(posedge hclk);
+      end
+      if (hready !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("%s: read that follows ends with hready %b hresp %b after %0d wait states", what, hready, hresp, read_waits));
+      read_data = hrdata;
+    end
+    note($sformatf("%s: %0d wait states%s, reads %h", what, waits, write ? $sformatf(", then %0d for the read", read_waits) : "", read_data));
+  endtask
+
+  task automatic test_bus_reset_access();
+    real fractions [2];
+    logic [31:0] data;
+    logic [31:0] value;
+    string what;
+    fractions = '{0.3, 0.7};
+    bus_shared = 1;
+    note("bus_reset_access: the register port beside a default slave, transfers on the first edges after hresetn");
+    foreach (fractions[f]) begin
+      for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+        value = 32'(edge_number);
+        what = $sformatf("IRQ_ENABLE write on edge %0d after hresetn, released %0.1f of a cycle after an edge", edge_number, fractions[f]);
+        transfer_after_hclk_reset(1, ADDR_IRQ_ENABLE, value, edge_number, fractions[f], what, data);
+        if (data[1:0] !== value[1:0]) fail($sformatf("%s: the read that follows returns %h, expected %h", what, data, value));
+        ahb_expect(ADDR_IRQ_ENABLE, 32'h3, value, what);
+        what = $sformatf("ID read on edge %0d after hresetn, released %0.1f of a cycle after an edge", edge_number, fractions[f]);
+        transfer_after_hclk_reset(0, ADDR_ID, 32'd0, edge_number, fractions[f], what, data);
+        if (data !== ID_VALUE) fail($sformatf("%s: ID reads %h, expected %h", what, data, ID_VALUE));
+      end
+    end
+    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+    ahb_expect(ADDR_ID, '1, ID_VALUE, "ID after the reset sequence");
+    bus_shared = 0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Runs 10 to 12: resets at their minimum lengths
   // ------------------------------------------------------------------
 
@@ -2942,6 +3284,63 @@ module naturalist_ce_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test selection
+  // ------------------------------------------------------------------
+
+  // One run can hold several tests, named in order and joined by "+",
+  // because sign-off takes at most twelve runs of the bench
+  string test_list [$];
+
+  function automatic void split_test_names(string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == "+") begin
+        test_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // Allow about 2.5 times each test's normal length
+  function automatic real test_watchdog_us(string name);
+    case (name)
+      "workload": return 40.0;
+      "order": return 150.0;
+      "backpressure": return 80.0;
+      "regs": return 300.0;
+      "reset_other": return 80.0;
+      "control": return 160.0;
+      "collide": return 180.0;
+      "reset_core": return 190.0;
+      "bist": return 350.0;
+      "abort_backpressure": return 360.0;
+      "bus_reset_access": return 2.0;
+      "irq_job_end": return 720.0;
+      default: return 600.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "collide": test_collide();
+      "order": test_order();
+      "backpressure": test_backpressure();
+      "regs": test_regs();
+      "bist": test_bist();
+      "control": test_control();
+      "reset_core": test_reset_core();
+      "reset_other": test_reset_other();
+      "reset_min": test_reset_min();
+      "abort_backpressure": test_abort_backpressure();
+      "bus_reset_access": test_bus_reset_access();
+      "irq_job_end": test_irq_job_end();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
 
@@ -2957,6 +3356,8 @@ module naturalist_ce_tb;
     hclk_checks_on = 0;
     tap_checks_on = 0;
     ahb_wait_allowed = 0;
+    bus_shared = 0;
+    irq_rises = 0;
     extra_gap_percent = 0;
     garbage_when_idle = 1;
     ready_mode = READY_HIGH;
@@ -2976,20 +3377,10 @@ module naturalist_ce_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     if (!$value$plusargs("hclk_ns=%f", hclk_period)) hclk_period = 2.0;
     if (!$value$plusargs("tck_ns=%f", tck_period)) tck_period = 20.0;
+    split_test_names(test_name);
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
-      // Allow about 2.5 times each run's normal length
-      case (test_name)
-        "workload": watchdog_us = 40.0;
-        "order": watchdog_us = 150.0;
-        "backpressure": watchdog_us = 80.0;
-        "regs": watchdog_us = 300.0;
-        "reset_other": watchdog_us = 80.0;
-        "control": watchdog_us = 160.0;
-        "collide": watchdog_us = 180.0;
-        "reset_core": watchdog_us = 190.0;
-        "bist": watchdog_us = 350.0;
-        default: watchdog_us = 600.0;
-      endcase
+      watchdog_us = 0.0;
+      foreach (test_list[n]) watchdog_us = watchdog_us + test_watchdog_us(test_list[n]);
     end
     if (!$value$plusargs("sweep=%s", sweep_name)) sweep_name = "none";
     if (!$value$plusargs("sweep_from=%d", sweep_from)) sweep_from = -1000;
@@ -3014,19 +3405,10 @@ module naturalist_ce_tb;
     release_resets();
     settle_after_power_up();
 
-    case (test_name)
-      "workload": test_workload();
-      "collide": test_collide();
-      "order": test_order();
-      "backpressure": test_backpressure();
-      "regs": test_regs();
-      "bist": test_bist();
-      "control": test_control();
-      "reset_core": test_reset_core();
-      "reset_other": test_reset_other();
-      "reset_min": test_reset_min();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[n]) begin
+      if (test_list.size() > 1) note($sformatf("test %s", test_list[n]));
+      run_test(test_list[n]);
+    end
     finish_bench();
   end
 

@@ -23,7 +23,7 @@ module ce_job (
   output logic             bist_refused,
 
   // Status copy, held while the snapshot is acknowledged
-  output logic [10:0]      snap_status,
+  output logic [12:0]      snap_status,
   output logic [31:0]      snap_rec_in,
   output logic [31:0]      snap_rec_drop,
   output logic [31:0]      snap_rec_out,
@@ -83,6 +83,7 @@ module ce_job (
   logic [1:0]  phase;
   logic [3:0]  clear_wait;
   logic        done;
+  logic [1:0]  done_count;
   logic        aborted;
   logic        bist_busy;
   logic        bist_done;
@@ -155,6 +156,7 @@ module ce_job (
       drain_go           <= 1'b0;
       abort              <= 1'b0;
       done               <= 1'b0;
+      done_count         <= 2'd0;
       aborted            <= 1'b0;
       start_refused      <= 1'b0;
       bist_busy          <= 1'b0;
@@ -205,9 +207,12 @@ module ce_job (
         drain_go <= 1'b1;
       end
 
+      // Count job ends as well, because the next grant clears done, possibly
+      // before any status copy has shown it to the register port
       if (phase == PHASE_DRAIN && finished) begin
-        phase <= PHASE_IDLE;
-        done  <= 1'b1;
+        phase      <= PHASE_IDLE;
+        done       <= 1'b1;
+        done_count <= done_count + 2'd1;
       end
 
       // An abort counts only while an enabled input has yet to end
@@ -266,8 +271,8 @@ module ce_job (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snap_status     <= {bist_count, phase, bist_refused, start_refused, bist_done, bist_busy, aborted, done,
-                        phase != PHASE_IDLE};
+    snap_status     <= {done_count, bist_count, phase, bist_refused, start_refused, bist_done, bist_busy, aborted,
+                        done, phase != PHASE_IDLE};
     snap_rec_in     <= rec_in;
     snap_rec_drop   <= rec_drop;
     snap_rec_out    <= rec_out;

@@ -3,6 +3,7 @@
 module ce_regs (
   input  logic             hclk,
   input  logic             rst_n,
+  input  logic             rst_pin_n,
   input  logic             scan_en,
 
   // AHB-Lite pins
@@ -35,7 +36,7 @@ module ce_regs (
   input  logic             snapshot_lost,
 
   // Status copy from the core, stable while the snapshot is acknowledged
-  input  logic [10:0]      snap_status,
+  input  logic [12:0]      snap_status,
   input  logic [31:0]      snap_rec_in,
   input  logic [31:0]      snap_rec_drop,
   input  logic [31:0]      snap_rec_out,
@@ -86,11 +87,20 @@ module ce_regs (
   logic            core_reset;
   logic            transfer;
   logic            transfer_error;
+  logic            take;
+  logic            held;
+  logic            answer;
+  logic            answer_error;
+  logic            answer_read;
+  logic            data_valid;
   logic            data_write;
+  logic            data_error;
   logic [9:0]      data_address;
+  logic            write_now;
   response_t       response;
   logic            ready;
   logic            read_wait;
+  logic            awake;
 
   // Registers
   logic [1:0]      ctrl;
@@ -103,7 +113,7 @@ module ce_regs (
   logic            start_pending;
 
   // Status copies
-  logic [10:0]     copy_status;
+  logic [12:0]     copy_status;
   logic [31:0]     copy_rec_in;
   logic [31:0]     copy_rec_drop;
   logic [31:0]     copy_rec_out;
@@ -156,13 +166,22 @@ module ce_regs (
   // Address phase
   assign transfer       = hsel && hready && htrans[1];
   assign transfer_error = hsize != 3'b010 || (hwrite && haddr[11:2] == ADDR_CMD && core_reset);
+  assign take           = transfer && response != RESPONSE_ERROR_FIRST && !read_wait && !held;
+
+  // Hold a transfer taken while the response logic was still in reset in its
+  // data phase, and answer it once that logic has left reset
+  assign held         = data_valid && !awake;
+  assign answer       = take || held;
+  assign answer_error = held ? data_error : transfer_error;
+  assign answer_read  = held ? !data_write : !hwrite;
 
   // Data phase writes
-  assign write_ctrl       = data_write && data_address == ADDR_CTRL;
-  assign write_cmd        = data_write && data_address == ADDR_CMD;
-  assign write_seed       = data_write && data_address == ADDR_SEED;
-  assign write_irq_status = data_write && data_address == ADDR_IRQ_STATUS;
-  assign write_irq_enable = data_write && data_address == ADDR_IRQ_ENABLE;
+  assign write_now        = data_valid && data_write && awake;
+  assign write_ctrl       = write_now && data_address == ADDR_CTRL;
+  assign write_cmd        = write_now && data_address == ADDR_CMD;
+  assign write_seed       = write_now && data_address == ADDR_SEED;
+  assign write_irq_status = write_now && data_address == ADDR_IRQ_STATUS;
+  assign write_irq_enable = write_now && data_address == ADDR_IRQ_ENABLE;
 
   // A START written while the last one is unanswered waits for that answer,
   // and an ABORT waits for every START written before it. START wins a tie.
@@ -179,10 +198,10 @@ module ce_regs (
   // would otherwise carry that into the copies and IRQ_STATUS past the reset.
   assign core_clear = !rst_n || core_reset;
 
-  // Raise an event when a copy shows done newly set or a new count of BIST
+  // Raise an event when a copy shows a new count of job ends or of BIST
   // runs. The first copy after this port's or the core's reset only primes
   // the comparison.
-  assign irq_event[0] = snapshot_capture && !snapshot_lost && primed && snap_status[1] && !copy_status[1];
+  assign irq_event[0] = snapshot_capture && !snapshot_lost && primed && snap_status[12:11] != copy_status[12:11];
   assign irq_event[1] = snapshot_capture && !snapshot_lost && primed && snap_status[10:9] != copy_status[10:9];
   assign irq_status_next = core_clear ? 2'b00 : (irq_status & ~(write_irq_status ? hwdata[1:0] : 2'b00)) | irq_event;
 
@@ -382,6 +401,31 @@ module ce_regs (
     endcase
   end
 
+  // Clear the data phase flag from the hresetn pin rather than the
+  // synchronized reset, so that a transfer on the first or second hclk edge
+  // after the release is taken. The AMBA 3 AHB-Lite specification (Reset)
+  // releases HRESETn synchronously and keeps the bus IDLE during reset, so
+  // the flag's input is low whichever way the release edge sees the pin.
+  always_ff @(posedge hclk) begin
+    if (!rst_pin_n) begin
+      data_valid <= 1'b0;
+    end else if (take) begin
+      data_valid <= 1'b1;
+    end else if (hreadyout) begin
+      data_valid <= 1'b0;
+    end
+  end
+
+  // Take the address of every transfer, so that its enable does not wait
+  // for the address decode of the error check (run naturalist_ce_place_5)
+  always_ff @(posedge hclk) begin
+    if (take) begin
+      data_address <= haddr[11:2];
+      data_write   <= hwrite && !transfer_error;
+      data_error   <= transfer_error;
+    end
+  end
+
   // Bus response: a write with no wait state, a read with one, or the two
   // ERROR cycles. A read takes its address in the address phase and selects
   // its register in the wait state, so that no path runs from the haddr pins
@@ -389,16 +433,15 @@ module ce_regs (
   // leaves (run naturalist_ce_place_3: -535.8 ps at hrdata).
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      response     <= RESPONSE_OKAY;
-      ready        <= 1'b1;
-      hresp        <= 1'b0;
-      data_write   <= 1'b0;
-      data_address <= 10'd0;
-      hrdata       <= 32'd0;
-      read_wait    <= 1'b0;
+      response  <= RESPONSE_OKAY;
+      ready     <= 1'b1;
+      hresp     <= 1'b0;
+      hrdata    <= 32'd0;
+      read_wait <= 1'b0;
+      awake     <= 1'b0;
     end else begin
-      data_write <= 1'b0;
-      read_wait  <= 1'b0;
+      awake     <= 1'b1;
+      read_wait <= 1'b0;
       if (read_wait) begin
         hrdata <= read_value;
         ready  <= 1'b1;
@@ -417,26 +460,19 @@ module ce_regs (
         default: begin
         end
       endcase
-      // Take the address of every transfer, so that its enable does not wait
-      // for the address decode of the error check (run naturalist_ce_place_5)
-      if (transfer && response != RESPONSE_ERROR_FIRST && !read_wait) begin
-        data_address <= haddr[11:2];
-        if (transfer_error) begin
-          response <= RESPONSE_ERROR_FIRST;
-          ready    <= 1'b0;
-          hresp    <= 1'b1;
-        end else begin
-          data_write <= hwrite;
-          if (!hwrite) begin
-            read_wait <= 1'b1;
-            ready     <= 1'b0;
-          end
-        end
+      if (answer && answer_error) begin
+        response <= RESPONSE_ERROR_FIRST;
+        ready    <= 1'b0;
+        hresp    <= 1'b1;
+      end else if (answer && answer_read) begin
+        read_wait <= 1'b1;
+        ready     <= 1'b0;
       end
     end
   end
 
-  // Hold hreadyout low from the reset until the synchronizer has released
-  assign hreadyout = ready & rst_n;
+  // Hold hreadyout low from the reset until the synchronizer has released,
+  // and then while a held transfer waits for its answer
+  assign hreadyout = ready & rst_n & !held;
 
 endmodule

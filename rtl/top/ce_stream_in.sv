@@ -53,8 +53,10 @@ module ce_stream_in (
   // Accept a beat while tready is high
   assign accept = s_axis_tvalid && ready;
 
-  // Push an end slot for a disabled input or on abort, as if tlast had come
-  assign inject = ingest && !ended && (abort || !enable) && !accept && !skid_valid;
+  // Push an end slot for a disabled input or on abort, as if tlast had come.
+  // It goes in only while the skid register is empty and the pin register is
+  // empty or hands its slot on, so that it never replaces an accepted beat.
+  assign inject = ingest && !ended && (abort || !enable) && !accept && !skid_valid && (!pin_valid || out_take);
 
   // The skid register is in use only while the pin register also holds a slot
   assign skid_load       = accept && pin_valid && !out_take;

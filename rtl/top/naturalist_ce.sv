@@ -20,7 +20,11 @@ module naturalist_ce (
 
   // AHB-Lite register port
   input  logic         hclk,
+  // hresetn clears the bus reset synchronizer and, synchronously, the
+  // register port's data phase flag
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         hresetn,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         hsel,
   input  logic         hwrite,
   input  logic         hready,
@@ -105,7 +109,7 @@ module naturalist_ce (
   logic                   bist_acknowledge;
   logic                   bist_lost;
   logic                   bist_refused;
-  logic [10:0]            snap_status;
+  logic [12:0]            snap_status;
   logic [31:0]            snap_rec_in;
   logic [31:0]            snap_rec_drop;
   logic [31:0]            snap_rec_out;
@@ -384,6 +388,7 @@ module naturalist_ce (
   ce_regs u_regs (
     .hclk                 (hclk),
     .rst_n                (bus_rst_n),
+    .rst_pin_n            (hresetn),
     .scan_en              (scan_en),
     .hsel                 (hsel),
     .hwrite               (hwrite),

@@ -70,6 +70,12 @@ to = ["u_bus_reset.released", "u_bus_reset.stage"]
 reason = "the register port's reset is asserted asynchronously and released through the two-stage reset synchronizer on hclk"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.data_valid"]
+reason = "the register port's data phase flag takes hresetn at the pin as a synchronous clear, so that it can take a transfer on the first hclk edge after the release. The AMBA 3 AHB-Lite specification (Reset) releases HRESETn synchronously to HCLK and keeps the bus IDLE in reset, so the flag takes 0 at the release edge whichever value of the pin it sees (make verif-bus-reset-hold). The SDC bounds the path by the hclk period less the AHB inputs' 1.0 ns budget."
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset.released"]
 reason = "the synchronized core reset reaches the register port only through a ce_sync on hclk, which shows the core in reset in status"

@@ -266,7 +266,7 @@ VERIF_ALL := verif-xcheck-slice-rtl verif-xcheck-top-rtl verif-xcheck-top-rtl-ap
 	verif-xcheck-top-netlist verif-xcheck-top-netlist-apart \
 	verif-scan-slice verif-scan-top verif-bist-slice-rtl verif-bist-top-rtl verif-bist-slice-netlist \
 	verif-bist-top-netlist verif-bist-sequence-check verif-chains verif-scan-case verif-xcheck-case verif-bist-case \
-	verif-chains-case verif-bist-netlist-case
+	verif-chains-case verif-bist-netlist-case verif-bus-reset-hold verif-bus-reset-hold-case
 verif-all:
 	@mkdir -p $(VERIF_WORK)/all
 	@echo "verif-all: slice netlist $(VERIF_SLICE_STAGE), top netlist $(VERIF_TOP_STAGE)"
@@ -354,6 +354,38 @@ verif-snapshot-mutant-case:
 	  grep -E 'summary|DONE|failed assertion' $(VERIF_SNAPSHOT_DIR)/held/sby.log
 	@if grep -q 'DONE (FAIL' $(VERIF_SNAPSHOT_DIR)/held/sby.log; then echo "snapshot mutant case: the held request is found: PASS"; \
 	else echo "snapshot mutant case: unexpected result: FAIL"; exit 1; fi
+
+.PHONY: verif-bus-reset-hold verif-bus-reset-hold-case
+
+# The top SDC drops the hold check of hresetn, which also clears the register
+# port's data phase flag synchronously at the pin. With the bus IDLE while
+# hresetn is low, as the AMBA 3 AHB-Lite specification (Reset) requires, the
+# proof shows by induction that after any hclk edge in reset the flag and its
+# take are 0, so the flag takes 0 at the release edge with either value of
+# the pin.
+VERIF_BUS_RESET_DIR = $(VERIF_WORK)/equiv/bus_reset_hold
+
+# Write the proof's configuration
+# Arguments: run directory, defines
+define verif_bus_reset_prepare
+	@rm -rf $(1) && mkdir -p $(1)
+	sed -e 's|ROOT|$(CURDIR)|' -e 's|DEFINES|$(2)|' verif/equiv/bus_reset_hold.sby > $(1)/bus_reset_hold.sby
+endef
+
+verif-bus-reset-hold:
+	$(call verif_bus_reset_prepare,$(VERIF_BUS_RESET_DIR)/idle,)
+	@(cd $(VERIF_BUS_RESET_DIR)/idle && timeout 600 sby -f bus_reset_hold.sby > sby.log 2>&1); \
+	  grep -E 'summary|DONE' $(VERIF_BUS_RESET_DIR)/idle/sby.log
+	@if grep -q 'DONE (PASS' $(VERIF_BUS_RESET_DIR)/idle/sby.log; then echo "bus reset hold: the flag takes 0 at the release: PASS"; \
+	else echo "bus reset hold: not proved: FAIL"; exit 1; fi
+
+# Show the proof failing when the bus may start a transfer during reset
+verif-bus-reset-hold-case:
+	$(call verif_bus_reset_prepare,$(VERIF_BUS_RESET_DIR)/active,-D BUS_ACTIVE_IN_RESET)
+	@(cd $(VERIF_BUS_RESET_DIR)/active && timeout 600 sby -f bus_reset_hold.sby > sby.log 2>&1); \
+	  grep -E 'summary|DONE|failed assertion' $(VERIF_BUS_RESET_DIR)/active/sby.log
+	@if grep -q 'DONE (FAIL' $(VERIF_BUS_RESET_DIR)/active/sby.log; then echo "bus reset hold case: a take in reset is found: PASS"; \
+	else echo "bus reset hold case: unexpected result: FAIL"; exit 1; fi
 
 .PHONY: verif-collect-pick verif-collect-pick-case
 

@@ -140,16 +140,25 @@ set_input_delay -clock tck 0 [get_ports trst_n]
 # s1_axis_tready and m_axis_tvalid low at the pins without a clock edge, so
 # no beat completes on the edge at which the core reset takes effect. Its
 # release is asynchronous and taken by the synchronizers, so no hold or
-# removal check applies. hresetn is alike for the register port. Capture
-# holds both.
+# removal check applies. Capture holds rst_n and hresetn.
+#
+# hresetn clears the register port's synchronizer, and at the pin it also
+# clears the flag of a data phase in progress, synchronously, so that a
+# transfer on the first hclk edge after the release is taken. The AMBA 3
+# AHB-Lite specification (Reset) releases HRESETn just after a rising edge
+# of HCLK, so its paths get what the AHB inputs keep on chip: the hclk
+# period less their 1.0 ns budget and the setup uncertainty. The bus is IDLE
+# in reset, so the flag takes 0 at the release edge with either value of the
+# pin (make verif-bus-reset-hold), and its hold check is dropped with the
+# synchronizer's.
 if {$mode ne "capture"} {
     # Bound the asynchronous assertion of rst_n by one clk period
     set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
     # Drop the hold and removal checks of the asynchronous rst_n
     set_false_path -hold -from [get_ports rst_n]
-    # Bound the asynchronous assertion of hresetn by one hclk period
-    set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
-    # Drop the hold and removal checks of the asynchronous hresetn
+    # Bound hresetn by what the AHB inputs keep of the hclk period
+    set_max_delay [expr {$hclk_period - 1000 - 30}] -ignore_clock_latency -from [get_ports hresetn]
+    # Drop the hold and removal checks of hresetn
     set_false_path -hold -from [get_ports hresetn]
 }
 

@@ -61,7 +61,7 @@ Ports                                    Outside     Inside
 =======================================  ==========  ===========
 record inputs                            450 ps      520 ps
 record output                            400 ps      570 ps
-AHB-Lite inputs (2.0 ns period)          1.0 ns      0.97 ns
+AHB-Lite inputs, ``hresetn`` release     1.0 ns      0.97 ns
 AHB-Lite outputs and ``irq``             0.9 ns      1.07 ns
 ``tms``, ``tdi`` (20 ns period)          8 ns        12 ns
 ``tdo``, ``tdo_en``, from falling edge   8 ns        2 ns
@@ -161,6 +161,10 @@ Resets
 ``rst_n``, ``hresetn`` and ``trst_n`` are active low and may be asserted
 asynchronously. ``rst_n`` and ``hresetn`` are released through a
 synchronizer in their own domain, so you need no synchronizer of your own.
+The register port also takes ``hresetn`` at the pin, so that it can take a
+transfer on the first ``hclk`` edge after the release. You must therefore
+release ``hresetn`` just after a rising edge of ``hclk``, within the AHB-Lite
+input budget, and keep the bus IDLE while it is low, as AHB-Lite requires.
 ``trst_n`` resets the TAP directly. A reset of one domain leaves the others
 running.
 
@@ -170,8 +174,8 @@ Reset        Minimum length               First access after it ends
 ``rst_n``    16 rising edges of ``clk``   a START is needed before the record inputs accept a
                                           beat; ``CMD`` writes get ERROR while the core is in
                                           reset
-``hresetn``  4 rising edges of ``hclk``   a transfer in the first cycle waits until the second
-                                          rising edge of ``hclk`` and then completes
+``hresetn``  4 rising edges of ``hclk``   a transfer on the first or second edge waits and
+                                          completes on the fourth (write) or fifth (read)
 ``trst_n``   20 ns, with or without       ``tck`` may pulse at once
              ``tck``
 ===========  ===========================  =====================================================

@@ -268,8 +268,11 @@ counters restart at zero when a job is granted and saturate at their maximum.
 ``STALLS*`` count, per slice, the ``clk`` cycles since the job's grant in
 which the slice had a probe ready to issue and did not issue it.
 
-The ``IRQ_STATUS`` bits are set when the copy shows a job done or a BIST done
-that was not shown before. ``irq`` is high while
+The core counts job ends and finished BIST runs, and each status copy
+carries both counts. ``IRQ_STATUS`` bit 0 is set when a copy shows a job
+count that differs from the copy before it, and bit 1 when it shows a
+different BIST count, so a job end sets bit 0 even when the next START
+clears ``STATUS.done`` before a copy shows it. ``irq`` is high while
 ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
 Job sequence
@@ -360,11 +363,15 @@ Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously at their pins and
-released through a synchronizer in their own domain. The TAP flip-flops take
-``trst_n`` directly, as IEEE 1149.1 expects. A reset of one domain leaves the other two
-domains running. Crossings between domains use request and acknowledge
-levels, and each side of a crossing survives a reset of the other side while
-that side's clock is stopped.
+released through a synchronizer in their own domain. The register port takes
+an address phase from the first rising edge of ``hclk`` after ``hresetn``
+rises, so ``hresetn`` must be released synchronously to ``hclk``, with the
+bus IDLE while it is low, as the AMBA 3 AHB-Lite specification (Reset)
+requires. The TAP flip-flops take ``trst_n`` directly, as IEEE 1149.1
+expects. A reset of one domain leaves the other two domains running.
+Crossings between domains use request and acknowledge levels, and each side
+of a crossing survives a reset of the other side while that side's clock is
+stopped.
 
 ===========  ===========================  ==========================================================================
 Reset        Minimum length               Effect and first access
@@ -376,9 +383,11 @@ Reset        Minimum length               Effect and first access
                                           ``IRQ_STATUS`` and drops ``irq``.
 ``hresetn``  4 rising edges of ``hclk``   Returns every register to its reset value and drops ``irq``. A job or
                                           BIST run in progress continues. ``hreadyout`` is low from ``hresetn``
-                                          falling until the second rising edge of ``hclk`` after it rises, so a
-                                          transfer started in the first cycle after reset waits and then
-                                          completes normally. A START written within 2 ``hclk`` cycles before
+                                          falling until the second rising edge of ``hclk`` after it rises. A
+                                          transfer whose address phase is on the first or second edge is taken,
+                                          waits with ``hreadyout`` low and then completes normally, a write on
+                                          the fourth edge and a read or an ERROR response on the fifth. A START
+                                          written within 2 ``hclk`` cycles before
                                           ``hresetn`` falls may be lost, with no answer and no status bit.
 ``trst_n``   20 ns, with or without       Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and clears
              ``tck``                      MBIST_RES. A BIST run in progress continues and its results still

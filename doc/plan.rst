@@ -280,7 +280,12 @@ Resets and crossings
 ``rst_n``, ``hresetn`` and ``trst_n`` are asserted asynchronously at their
 pins. ``rst_n`` and ``hresetn`` are released through ``ce_rst_sync`` in their
 own domain, and the flip-flops use the synchronized reset synchronously,
-because no ASAP7 scan flip-flop has an asynchronous reset. The top sends each
+because no ASAP7 scan flip-flop has an asynchronous reset. The register
+port's data phase flag alone takes ``hresetn`` at the pin, also
+synchronously, so that a transfer on the first ``hclk`` edge after the
+release is taken and answered once the synchronized reset has ended. This
+relies on ``hresetn`` being released just after a rising edge of ``hclk``
+with the bus IDLE, as AHB-Lite requires. The top sends each
 slice a registered reset, so the slice's ``rst_n`` is synchronous and the
 slice needs no ``scan_mode`` port. TAP flip-flops use ``trst_n`` directly and
 are not on scan chains. A slice returns its ingress credits only after it

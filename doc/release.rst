@@ -61,8 +61,15 @@ top ``make flat-clock`` passes with 592.1 ps of worst insertion at SS,
 (setup +0.2 ps, hold +1.2 ps), but its electrical check fails on one pin
 over the slew limit (0.350 ns against 0.32 ns, the load of the input port
 ``scan_mode``), so the split stage now splits port-driven nets too and the
-top is redone from that stage. Its full sign-off had not run when this
-was written.
+top is redone from that stage. Its full sign-off had not run when the
+machine was replaced, and its databases went with the machine's build
+folder.
+
+The top RTL and both levels' constraints have changed since (commits
+eafb5da, 06137c4 and 5418dc8), so the layouts in the table above are of the
+earlier RTL and constraints and do not represent the current commit. The
+release run ``release_2`` (``runs/release_2.rst``) is one ``make signoff``
+of the current RTL from a clean clone.
 
 Before it, a clean ``make signoff`` of commit d293524 ran its slice to the final views
 (about three hours with one resume) and was then stopped, because the top's
@@ -93,9 +100,10 @@ top mutant survivor 13               its extra writes checked in twelve bench ru
                                      proved
 top control survivors 95 and 98      port behaviour that the specification leaves free,    ``runs/mutants.rst``
                                      argued and simulated, not proved
-release run                          ``release_1`` under way, top at commit e5c1576:       ``release_1``
-                                     slice sign-off passed, also with the release
-                                     bars; the top's full sign-off and after not run
+release run                          ``release_2`` under way on the current RTL; no        ``release_2``
+                                     layout of it has been signed off
+``scan_en`` in shift                 timed in sign-off from commit eafb5da, not yet on     ``release_2``
+                                     any layout
 ===================================  ====================================================  ========================
 
 The SRAM macros are empty cells in every GDS, and their timing and power

@@ -80,8 +80,11 @@ written (``runs/naturalist_ce_route_6.rst``); its routed row, like
 ``naturalist_ce_route_5``'s, is its routed ECO's timing before repair.
 Its databases were lost with the machine before the ECO finished.
 
-The release run ``release_1`` (``runs/release_1.rst``) is one ``make
-signoff`` from a clean clone; its rows follow when its stages have run.
+The release run ``release_1`` (``runs/release_1.rst``) was one ``make
+signoff`` from a clean clone; its databases were lost with the machine
+before it ended. The release run ``release_2`` (``runs/release_2.rst``) is
+one ``make signoff`` of the current RTL; its rows follow when its stages
+have run.
 
 The power trials ``naturalist_ce_grid_1`` (top grids on a placed top) and
 ``naturalist_ce_bumps_1`` (an alternating bump map on the routed top)

@@ -617,3 +617,22 @@ the build directory. The following was not done:
   so every probe still sees the line's latest value.
 - The bench's run puts the fault in the key macro of bank 0 alone, so it
   shows extra reads only where they reach that macro.
+
+Top RTL of commit 06137c4
+-------------------------
+
+The top RTL of commit 06137c4 (the stream input's end slot, the register
+port after ``hresetn`` and the count of job ends) and its three new bench
+tests were taken through the sign-off command's coverage and mutant checks
+(``--only coverage,mutants``, ``-j 3``). The draw and its survivors are
+those above::
+
+    PASS  coverage  lines 98.893 % (1072 of 1084), branches 94.411 % (473 of 501)
+    PASS  mutants   all 90 % (at least 85), 27 of 30 caught
+                    control 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+    survivors 11, 13, 16 (all) and 95, 98 (control), at the same lines as before
+
+The bench runs took 67 s in all in the bench check, against the 40 s that
+the design's bench settings name; the check passes with a note that gate
+simulation and mutants then take longer. ``irq_job_end`` takes about 10 s
+of it, since each of its 33 jobs drains the empty table.

@@ -321,3 +321,14 @@ at the same points as before and a fifteenth on ``scan_mode`` at
 have not run. The change alters the split stage's stamp, so the next
 resume redoes the top from its split stage (about 1 h 50 min with the
 threshold swap and final stage) before the sign-off step.
+
+End of the run
+--------------
+
+The run did not go on. The machine was replaced before the next resume,
+and its build folder went with it, so no database of this run remains.
+The top RTL and both levels' constraints changed after it (commits
+eafb5da, 06137c4 and 5418dc8), so the next release run, ``release_2``
+(``runs/release_2.rst``), starts from an empty build folder on the new RTL.
+The split stage's handling of port-driven nets runs for the first time
+there.

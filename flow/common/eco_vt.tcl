@@ -71,7 +71,7 @@ set start_hold [expr {min($slow_hold, $fast_hold)}]
 set swapped {}
 for {set round 0} {$round < 6} {incr round} {
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max [expr {$setup_margin / 1000.0}]]
+        -slack_max $setup_margin]
     if {![llength $paths]} break
     set changes {}
     foreach path $paths {

@@ -13,7 +13,10 @@ have the constraints of both levels: shift timing leaves ``scan_en`` free
 The slice inputs of the run's commit are those of commit eafb5da, so the
 slice flow was started first, at 23:58 UTC on 2026-12-27, as ``make
 slice-final slice-views`` in the clone at that commit, while the top RTL
-was being mended. ``make signoff`` then runs at the run's commit in the
+was being mended. During the slice's routed ECO the clone was brought to
+commit 4c2314c, which mends the threshold swap's setup margin (5 ps, where
+it had taken 0.005 ps), so the slice's threshold swap ran with the mended
+script, as the run's commit has it. ``make signoff`` then runs at the run's commit in the
 same clone. Its slice step finds every slice stage's stamp unchanged, and
 its later steps rebuild the top and run every check. This record holds what
 had run when it was written.

@@ -11,7 +11,7 @@ have the constraints of both levels: shift timing leaves ``scan_en`` free
 5418dc8). No layout of either level existed for that RTL.
 
 The slice inputs of the run's commit are those of commit eafb5da, so the
-slice flow was started first, at 23:58 UTC on 2026-12-27, as ``make
+slice flow was started first, at 23:43 UTC on 2026-12-27, as ``make
 slice-final slice-views`` in the clone at that commit, while the top RTL
 was being mended. During the slice's routed ECO the clone was brought to
 commit 4c2314c, which mends the threshold swap's setup margin (5 ps, where
@@ -39,11 +39,62 @@ repair) reads, in shift::
     timing_report: slow setup WNS 1886.2 ps TNS 0.0 ps, hold WNS 10.1 ps
     timing_report: fast setup WNS 1927.6 ps TNS 0.0 ps, hold WNS -2.2 ps
 
+Slice flow
+----------
+
+The slice flow ran from 23:43 to 03:02 UTC (3 h 19 min at 8 threads). Its
+detailed route ended with 0 violations. The routed ECO stopped twice on
+DRT-1231 at a pin without an access point, as in every clean build, and
+its third try wrote the database::
+
+    eco_run: try 1 stopped with DRT-1231; pins now listed: u_ingress/gen_input\[0\].u_fifo/gen_entry\[0\].data\[217\]$_DFF_P_/D
+    eco_run: try 2 stopped with DRT-1231; pins now listed: ... u_probe/u_walk/gen_entry\[0\].data\[54\]$_DFF_P_/SI u_probe/p1_record\[48\]$_DFF_P_/SI
+    eco_run: try 3 wrote .../build/ce_slice/eco.odb
+
+With the mended margin the threshold swap took every path under 5 ps at
+SS, on the ECO's extracted parasitics::
+
+    eco_vt: routed slow setup WNS -4.9 ps TNS -11.4 ps, hold WNS 13.6 ps
+    eco_vt: routed fast setup WNS 114.3 ps TNS 0.0 ps, hold WNS 3.3 ps
+    eco_vt: 16 cells swapped to SLVT (L 12 R 4)
+    eco_vt: final slow setup WNS 9.8 ps TNS 0.0 ps, hold WNS 13.6 ps
+
+Slice sign-off
+--------------
+
+The slice's sign-off in ``make signoff`` (03:02 to about 03:25 UTC) passed
+every check but the record::
+
+    PASS  slack        72 of 72 items passed, 404 s
+    PASS  clocks       20 of 20 items passed, 1168 s
+    PASS  gatesim      16 of 16 items passed, 651 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail exceptions: 2, recorded as 3 (within 0.02)
+            fail timed_endpoints: 1.0647e+05, recorded as 95252 (within 1.91e+03)
+    SIGNOFF FAIL ce_slice (not signed off): 28 passed; failed: record
+
+Both record misses follow from the constraint change. Shift no longer holds
+``scan_en`` with case analysis, so the slice has one exception fewer and
+11,217 more timed endpoints, the scan enables and clock-gate test enables.
+``runs/signoff.csv`` now holds this run's figures (commit below), and the
+slice's sign-off is run again with them. In shift, the clocks check now
+counts all 11,189 registers as port registers, since ``scan_en`` reaches
+each, and holds them to 0.5 ns, 5% of the shift period::
+
+    pass port_skew/shift/SS/clk 0.032278 ns (at most 0.5), ...; 0 of 11189 port registers over
+
+The other figures equal those of ``ce_slice_route_6``: setup +15.3 ps at
+SS (+1,874.3 ps in shift), hold +3.3 ps at FF in function and in shift,
+port skew 32.3 ps in function, clock slew 49.3 ps at TT, 7,399.2 um2 of
+cells and 536,518 um of wire.
+
 Progress
 --------
 
 ==============================  ==========  =============  ===========================================
 Step                            Commit      Result         Time
 ==============================  ==========  =============  ===========================================
-slice flow (by hand)            eafb5da     running        started 23:58 UTC
+slice flow (by hand)            eafb5da     PASS           3 h 19 min, threshold swap at 4c2314c
+slice-flow                      dbfb54b     PASS           0 s: every slice stage's stamp held
+slice-checks-and-top-flow       dbfb54b     running        started 03:02 UTC
 ==============================  ==========  =============  ===========================================

@@ -5,13 +5,13 @@ ce_slice,cell_area_um2,7399.25
 ce_slice,core_area_um2,33147.7
 ce_slice,die_area_um2,33940.9
 ce_slice,excepted_endpoints,0
-ce_slice,exceptions,3
+ce_slice,exceptions,2
 ce_slice,hold_slack_ns,0.003253
 ce_slice,period_ns,1
-ce_slice,power_mw,63.0382
+ce_slice,power_mw,63.0388
 ce_slice,setup_slack_ns,0.015267
 ce_slice,synth_cells,38847
-ce_slice,timed_endpoints,95252
+ce_slice,timed_endpoints,106469
 ce_slice,wire_length_um,536518
 naturalist_ce,bench_cycles,10770
 naturalist_ce,bench_records_per_kcycle,2000

@@ -28,19 +28,19 @@ committed.
 ==================  ===========================  ===============  =============================
 Level               Layout run                   Layout commit    Sign-off
 ==================  ===========================  ===============  =============================
-``ce_slice``        ``ce_slice_route_6``         90bd415          SIGNOFF PASS, 28 checks
+``ce_slice``        ``release_2``                eafb5da          SIGNOFF PASS, 29 checks
 ``naturalist_ce``   ``naturalist_ce_split_2``    654829f          SIGNOFF PASS, 29 checks
 ==================  ===========================  ===============  =============================
 
 What was run
 ------------
 
-Each level was built stage by stage, and each stage's database was kept.
-The slice's sign-off run passed every check. The top's final database is
+The top in the table was built stage by stage, and each stage's database
+was kept until the machine was replaced. Its final database was
 the routed ECO of run ``naturalist_ce_route_5`` (commit 6c10870) with the
 split stage of run ``naturalist_ce_split_2``, and its sign-off run on
 commit 3364469 passed every check (``runs/naturalist_ce_split_2.rst``).
-``make flat-timing`` passes on it in every mode.
+``make flat-timing`` passed on it in every mode.
 
 Run ``release_1`` (``runs/release_1.rst``) is the release run: one
 ``make signoff`` from a clean clone of commit 457f0c2, on a machine whose
@@ -66,10 +66,13 @@ machine was replaced, and its databases went with the machine's build
 folder.
 
 The top RTL and both levels' constraints have changed since (commits
-eafb5da, 06137c4 and 5418dc8), so the layouts in the table above are of the
-earlier RTL and constraints and do not represent the current commit. The
-release run ``release_2`` (``runs/release_2.rst``) is one ``make signoff``
-of the current RTL from a clean clone.
+eafb5da, 06137c4 and 5418dc8). The release run ``release_2``
+(``runs/release_2.rst``) is one ``make signoff`` of the current RTL from a
+clean clone. Its slice, with the threshold swap of commit 4c2314c, passed
+its sign-off with the release bars and the locked limits compared
+(commit 6f6d77b), and is the slice in the table above. The top in the
+table is still of the earlier RTL and constraints; the top of
+``release_2`` is being built.
 
 Before it, a clean ``make signoff`` of commit d293524 ran its slice to the final views
 (about three hours with one resume) and was then stopped, because the top's

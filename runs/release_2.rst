@@ -88,6 +88,26 @@ SS (+1,874.3 ps in shift), hold +3.3 ps at FF in function and in shift,
 port skew 32.3 ps in function, clock slew 49.3 ps at TT, 7,399.2 um2 of
 cells and 536,518 um of wire.
 
+With ``runs/signoff.csv`` updated (commit 6f6d77b), the slice's sign-off
+with the release bars and the locked limits compared (``signoff run
+signoff/ce_slice.toml --release -j 6``, 03:28 to 03:56 UTC, beside the top's
+flow) passed::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Read from that run's timing tables in shift, ``scan_en`` reaches 11,217
+scan enables and clock-gate test enables. Its worst setup slack is
++5,410.0 ps at SS against the 6 ns left after its 4 ns input budget, so it
+settles within about 0.6 ns of the pin, and its worst hold slack is
++21.6 ps at FF.
+
+``make slice-measure`` did not run inside ``make signoff``, since the
+failed sign-off before it stopped that step's recipe. Run by hand on the
+same slice it passes: 184.8 ps of insertion from the clock pin at SS,
+registers -32.3 to +23.5 ps about their mean, SRAM clocks 10.5 to 23.7 ps
+ahead, 22.7% SLVT cells (11,073 of 48,827) and 8.28% hold buffers.
+
 Progress
 --------
 

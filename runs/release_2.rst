@@ -59,6 +59,15 @@ SS, on the ECO's extracted parasitics::
     eco_vt: 16 cells swapped to SLVT (L 12 R 4)
     eco_vt: final slow setup WNS 9.8 ps TNS 0.0 ps, hold WNS 13.6 ps
 
+.. image:: release_2_slice.png
+   :width: 480
+   :alt: the final slice of release_2
+
+The picture (``make slice-picture``) shows the final slice: the eight
+macros along the north edge with the hatched bank channels between them,
+the cell density of the logic band below them, and the spine pins on the
+south edge.
+
 Slice sign-off
 --------------
 

@@ -52,6 +52,9 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``naturalist_ce_route_6``  cts        +0.2 ps     0.0 ps      +4.8 ps    not run   not run  not read
 ``naturalist_ce_route_6``  grt        not read    not read    not read   0         not run  not read
 ``naturalist_ce_route_6``  routed     -80.0 ps    -3.36 ns    -5.5 ps    0         0        not read
+``release_2`` slice        final      +15.3 ps    0.0 ps      +3.3 ps    0         0        7,399 um2
+``release_2`` top          cts        -0.1 ps     -0.1 ps     +4.5 ps    not run   not run  not read
+``release_2`` top          grt        not read    not read    not read   0         not run  not read
 =========================  =========  ==========  ==========  =========  ========  =======  ===============
 
 The routed figures of ``ce_slice_route_3``, ``ce_slice_route_6`` and
@@ -83,8 +86,9 @@ Its databases were lost with the machine before the ECO finished.
 The release run ``release_1`` (``runs/release_1.rst``) was one ``make
 signoff`` from a clean clone; its databases were lost with the machine
 before it ended. The release run ``release_2`` (``runs/release_2.rst``) is
-one ``make signoff`` of the current RTL; its rows follow when its stages
-have run.
+one ``make signoff`` of the current RTL. Its slice row comes from the
+slice's sign-off run with the release bars, and its top rows from the flow's
+tree stage and global route.
 
 The power trials ``naturalist_ce_grid_1`` (top grids on a placed top) and
 ``naturalist_ce_bumps_1`` (an alternating bump map on the routed top)

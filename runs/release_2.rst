@@ -117,6 +117,29 @@ same slice it passes: 184.8 ps of insertion from the clock pin at SS,
 registers -32.3 to +23.5 ps about their mean, SRAM clocks 10.5 to 23.7 ps
 ahead, 22.7% SLVT cells (11,073 of 48,827) and 8.28% hold buffers.
 
+Top, up to global route
+-----------------------
+
+The top was synthesised, placed and checked from 03:02 to about 03:45
+UTC. The placed checks pass in every mode, and shift, with ``scan_en``
+free, has no unconstrained endpoint and excuses none (``naturalist_ce_route_5``
+had excused 16,880 behind clock gates held open by SE). The early sign-off
+run on the placed top passes lock, placement, exceptions, constrained and
+sdc. The tree stage (to 04:00) balanced 58 register groups and left the
+slice pins at 479.8 to 482.6 ps from the clock pin, with estimated setup
+-0.1 ps at SS and hold +4.5 ps at FF::
+
+    post_cts: slices' mean register arrival 665.7 ps at slow, top registers -19.7 to +37.4 ps about it
+    post_cts: slow setup WNS -0.1 ps TNS -0.1 ps, hold WNS 6.7 ps
+    post_cts: fast setup WNS 110.3 ps TNS 0.0 ps, hold WNS 4.5 ps
+
+Global route (to 04:05) has no overflow and 1,542,657 um of wire::
+
+    Total         18028876       2462889           13.66%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1542657 um
+
+Detailed route started at about 04:06 UTC.
+
 Progress
 --------
 

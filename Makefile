@@ -103,9 +103,9 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# Measure the slice even when its sign-off fails, so that both verdicts stand
 signoff-slice-checks:
-	$(MAKE) slice-signoff
-	$(MAKE) slice-measure
+	status=0; $(MAKE) slice-signoff || status=1; $(MAKE) slice-measure || status=1; exit $$status
 
 signoff-flat:
 	$(MAKE) -j2 flat-timing flat-clock

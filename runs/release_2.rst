@@ -112,7 +112,8 @@ settles within about 0.6 ns of the pin, and its worst hold slack is
 +21.6 ps at FF.
 
 ``make slice-measure`` did not run inside ``make signoff``, since the
-failed sign-off before it stopped that step's recipe. Run by hand on the
+failed sign-off before it stopped that step's recipe; the step now runs
+the measures after a failed sign-off too. Run by hand on the
 same slice it passes: 184.8 ps of insertion from the clock pin at SS,
 registers -32.3 to +23.5 ps about their mean, SRAM clocks 10.5 to 23.7 ps
 ahead, 22.7% SLVT cells (11,073 of 48,827) and 8.28% hold buffers.

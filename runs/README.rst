@@ -55,6 +55,7 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``release_2`` slice        final      +15.3 ps    0.0 ps      +3.3 ps    0         0        7,399 um2
 ``release_2`` top          cts        -0.1 ps     -0.1 ps     +4.5 ps    not run   not run  not read
 ``release_2`` top          grt        not read    not read    not read   0         not run  not read
+``release_2`` top          routed     -102.1 ps   -3.27 ns    -6.9 ps    0         0        not read
 =========================  =========  ==========  ==========  =========  ========  =======  ===============
 
 The routed figures of ``ce_slice_route_3``, ``ce_slice_route_6`` and
@@ -88,7 +89,7 @@ signoff`` from a clean clone; its databases were lost with the machine
 before it ended. The release run ``release_2`` (``runs/release_2.rst``) is
 one ``make signoff`` of the current RTL. Its slice row comes from the
 slice's sign-off run with the release bars, and its top rows from the flow's
-tree stage and global route.
+tree stage, global route and the routed ECO's timing before repair.
 
 The power trials ``naturalist_ce_grid_1`` (top grids on a placed top) and
 ``naturalist_ce_bumps_1`` (an alternating bump map on the routed top)

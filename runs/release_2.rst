@@ -139,7 +139,21 @@ Global route (to 04:05) has no overflow and 1,542,657 um of wire::
     Total         18028876       2462889           13.66%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1542657 um
 
-Detailed route started at about 04:06 UTC.
+Detailed route ran from 04:06 to 06:00 UTC (1 h 54 min at the flow's
+thread count) and ended with 0 violations and 1,415,568 um of wire. On the
+routed top's extracted parasitics the routed ECO read, before repair::
+
+    eco: routed slow setup WNS -102.1 ps TNS -3271.5 ps, hold WNS -3.3 ps
+    eco: routed fast setup WNS 161.0 ps TNS 0.0 ps, hold WNS -6.9 ps
+    eco_clock: 58 groups, 17447 registers, slices' mean register arrival 569.1 ps at slow, groups -17.2 to +50.5 ps about it
+
+Its clock-group step brought the groups to -9.6 to +12.1 ps about the
+slices, and its setup repair on estimated wires went from -24.6 ps to
++12.3 ps at SS (15 cells resized), as in ``release_1`` (-77.7 ps routed,
++11.3 ps estimated). The ECO's hold repair and its route had not finished
+when this record was written; the session's stop ends the run there, and
+``make signoff SIGNOFF_RESUME=1`` in the same clone redoes the routed ECO
+from the routed database.
 
 Progress
 --------
@@ -149,5 +163,7 @@ Step                            Commit      Result         Time
 ==============================  ==========  =============  ===========================================
 slice flow (by hand)            eafb5da     PASS           3 h 19 min, threshold swap at 4c2314c
 slice-flow                      dbfb54b     PASS           0 s: every slice stage's stamp held
-slice-checks-and-top-flow       dbfb54b     running        started 03:02 UTC
+slice-checks-and-top-flow       dbfb54b     stopped        from 03:02 UTC: slice sign-off FAIL on the record
+                                                           only, top routed (0 violations), routed ECO
+                                                           stopped by the session's end
 ==============================  ==========  =============  ===========================================

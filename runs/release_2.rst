@@ -150,10 +150,50 @@ routed top's extracted parasitics the routed ECO read, before repair::
 Its clock-group step brought the groups to -9.6 to +12.1 ps about the
 slices, and its setup repair on estimated wires went from -24.6 ps to
 +12.3 ps at SS (15 cells resized), as in ``release_1`` (-77.7 ps routed,
-+11.3 ps estimated). The ECO's hold repair and its route had not finished
-when this record was written; the session's stop ends the run there, and
-``make signoff SIGNOFF_RESUME=1`` in the same clone redoes the routed ECO
-from the routed database.
++11.3 ps estimated). The session's stop ended the run there.
+
+Top, routed ECO and split stage
+-------------------------------
+
+``make signoff SIGNOFF_RESUME=1`` went on in the same clone at commit
+faaedfc from 06:34 UTC on 2026-12-28. Commit 15a218c, which gives the
+top's rows of runs/signoff.csv the current constraints' figures, was
+pulled into the clone at about 07:05, before the top's sign-off reads it;
+it changes no flow input. Its slice step and the stages up to the top's
+route found their stamps unchanged. The slice's sign-off ran again beside
+the top's flow and passed with the record that commit 6f6d77b gave it::
+
+    SIGNOFF PASS ce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``make slice-measure`` passed in the same step. The top's placed
+checks passed again in every mode, with 0 unconstrained endpoints.
+
+The routed ECO ran from the kept routed database from about 07:30 to
+09:25 UTC and repeated the stopped run's figures: the clock-group step
+changed 29 of 58 groups (8 stages added, 23 removed) and left them at
+-9.6 to +12.1 ps about the slices' mean of 569.1 ps at SS, two groups
+outside 10 ps (``u_hash_1.u_gate_stage3``, +12.1 ps late with no stage
+left to remove, and ``u_stream_in_1.u_gate_skid``, +12.0 ps)::
+
+    eco: repaired slow setup WNS 12.3 ps, hold WNS 13.0 ps (estimated wires on changed nets)
+    eco: repaired fast setup WNS 161.0 ps, hold WNS 9.0 ps (estimated wires on changed nets)
+    eco: 2012 cells added, resized or moved
+    eco: 64946 nets to reroute
+
+Its detailed route of every net from its guides took 2 h 5 min and ended
+with 0 violations and 1,417,268 um of wire, at the first try (no
+DRT-1231 stop at the top). The ECO's design-rule step found one pin over
+its slew or capacitance limit, on ``scan_mode``, which an input port drives,
+and left it to the split stage.
+
+The split stage (from 09:35 UTC) lists every routed pin within 10% of the
+0.32 ns slew limit (288 ps) on the ECO's extracted parasitics: 47 pins on
+26 nets, each split by a BUFx12f repeater halfway along. Among them is
+``scan_mode`` at (3.1, 141.1), the first port-driven net split::
+
+    eco_split: routed 47 pins over their slew limit
+    eco_split: scan_mode split at (3.1, 141.1) with BUFx12f_ASAP7_75t_R for 1 of 1 loads
+    eco_split: 64972 nets to reroute
 
 Progress
 --------
@@ -166,4 +206,7 @@ slice-flow                      dbfb54b     PASS           0 s: every slice stag
 slice-checks-and-top-flow       dbfb54b     stopped        from 03:02 UTC: slice sign-off FAIL on the record
                                                            only, top routed (0 violations), routed ECO
                                                            stopped by the session's end
+start (resumed)                 faaedfc     \-             06:34 UTC, 2026-12-28
+slice-checks-and-top-flow       faaedfc     running        slice sign-off PASS, slice-measure PASS; top's
+                                                           routed ECO 0 violations; split stage running
 ==============================  ==========  =============  ===========================================

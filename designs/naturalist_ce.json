@@ -81,7 +81,7 @@
       "+test=regs+irq_job_end +seed=1",
       "+test=bist +seed=1 +fault_macro=53 +disturb_bank=0",
       "+test=control +seed=1",
-      "+test=reset_core +seed=1",
+      "+test=reset_core+irq_core_reset +seed=1",
       "+test=reset_other+bus_reset_access +seed=1",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2 +sweep=start",

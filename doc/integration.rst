@@ -236,7 +236,9 @@ Scan
 
 Hold ``scan_en`` and ``scan_mode`` at 0 in function and in BIST. In shift
 ``scan_en`` is 1, in capture 0, and ``scan_mode`` is 1 in both, which lets
-the tester control the core reset through ``rst_n``. The block has four
+the tester control the core reset through ``rst_n``. With ``scan_mode`` at 1,
+``rst_n`` and ``hresetn`` reach the registers without their synchronizers,
+so change them only while ``clk`` and ``hclk`` are stopped. The block has four
 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through the
 top's own segment k, first its flip-flops on ``hclk`` and then those on
 ``clk``, and then through chain k of each of the eight slices in placement

@@ -272,8 +272,12 @@ The core counts job ends and finished BIST runs, and each status copy
 carries both counts. ``IRQ_STATUS`` bit 0 is set when a copy shows a job
 count that differs from the copy before it, and bit 1 when it shows a
 different BIST count, so a job end sets bit 0 even when the next START
-clears ``STATUS.done`` before a copy shows it. ``irq`` is high while
-``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+clears ``STATUS.done`` before a copy shows it. A core reset returns both
+counts to zero, and the core marks the first copy that it takes after its
+reset. A marked copy, and the first copy after ``hresetn``, set no bit and
+only become the copy that the next one is compared with, so a core reset
+sets no bit even while ``hclk`` is stopped and the register port does not
+see it. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
 Job sequence
 ------------

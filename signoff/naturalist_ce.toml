@@ -102,6 +102,12 @@ reason = "the seed and input enables are held while the start request is high, a
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in shift, scan_mode selects the reset bypass, so rst_n and hresetn reach the registers of both domains at the pins instead of through their synchronizers, and scan_en, free in shift, opens the registers' functional inputs to them; the tester drives both pins as static pattern inputs, changing them only with clk and hclk stopped, as the scan section of the integration notes asks"
+
+[[crossing]]
+scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP asynchronously on trst_n, so the TAP's flip-flops take it directly without a synchronizer; the tester releases it with tck held low, as the bench's reset tests do"
 

@@ -288,6 +288,10 @@ module naturalist_ce_tb;
   // Clocks
   // ------------------------------------------------------------------
 
+  // hclk stops low at its next falling edge while hclk_stopped is set, and
+  // runs on at its rated period when it is cleared
+  bit hclk_stopped;
+
   task automatic run_clocks(real hclk_phase);
     fork
       forever begin
@@ -296,7 +300,8 @@ module naturalist_ce_tb;
       begin
         #(hclk_phase);
         forever begin
-          #(hclk_period / 2.0) hclk = ~hclk;
+          #(hclk_period / 2.0);
+          if (!hclk_stopped || hclk === 1'b1) hclk = ~hclk;
         end
       end
     join_none
@@ -2239,6 +2244,80 @@ module naturalist_ce_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run 8, second test: a core reset while hclk is stopped sets no
+  // IRQ_STATUS bit
+  // ------------------------------------------------------------------
+
+  // End a job or a BIST run, clear IRQ_STATUS, then stop hclk, reset the core
+  // for 16 to 35 clk edges, run clk 50 to 100 more cycles and restart hclk.
+  // No job ends and no BIST run finishes after the clear, so no bit may be
+  // set and irq must stay low.
+  task automatic irq_core_reset_case(input bit bist, input string what);
+    logic [67:0] result;
+    logic [31:0] value;
+    int reset_edges;
+    int run_cycles;
+    int rises_mark;
+    bit seen;
+    ahb_write(ADDR_IRQ_ENABLE, 32'h3);
+    if (bist) begin
+      tap_request_bist();
+      tap_wait_bist(8000, result);
+      check_bist_pass(result, what);
+    end else begin
+      run_job("collide_gap_s0_a");
+    end
+    seen = 0;
+    for (int poll = 0; poll < 60 && !seen; poll++) begin
+      ahb_read(ADDR_IRQ_STATUS, value);
+      seen = value[bist ? 1 : 0];
+    end
+    if (!seen) fail($sformatf("%s: IRQ_STATUS bit %0d was not set by the %s", what, bist, bist ? "BIST run" : "job's end"));
+    ahb_write(ADDR_IRQ_STATUS, 32'h3);
+    ahb_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, {what, ": IRQ_STATUS after the write of 3"});
+    check_irq(0, {what, ": IRQ_STATUS cleared"});
+
+    // Stop hclk, reset the core and let clk run on
+    reset_edges = random_range(16, 35);
+    run_cycles = random_range(50, 100);
+    hclk_stopped = 1;
+    @(negedge hclk);
+    clk_wait(4);
+    note($sformatf("%s: hclk stopped, rst_n low for %0d clk edges, then %0d clk cycles", what, reset_edges, run_cycles));
+    pulse_core_reset(reset_edges, what);
+    clk_wait(run_cycles);
+    rises_mark = irq_rises;
+    hclk_stopped = 0;
+
+    // Neither irq nor IRQ_STATUS may show an event
+    hclk_wait(120);
+    if (irq_rises != rises_mark) fail($sformatf("%s: irq rose %0d times with no job end and no BIST run", what, irq_rises - rises_mark));
+    ahb_expect(ADDR_IRQ_STATUS, 32'h3, 32'h0, {what, ": IRQ_STATUS 120 hclk cycles after hclk restarted"});
+    check_irq(0, {what, ": after hclk restarted"});
+
+    // The next job end still sets bit 0
+    wait_core_ready(what);
+    run_job("tiny_2");
+    seen = 0;
+    for (int poll = 0; poll < 60 && !seen; poll++) begin
+      ahb_read(ADDR_IRQ_STATUS, value);
+      seen = value[0];
+    end
+    if (!seen) fail($sformatf("%s: IRQ_STATUS bit 0 was not set by the next job's end", what));
+    if (value[1] !== 1'b0) fail($sformatf("%s: IRQ_STATUS bit 1 set by a job's end", what));
+    check_irq(1, {what, ": next job's end"});
+    ahb_write(ADDR_IRQ_STATUS, 32'h3);
+    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic test_irq_core_reset();
+    ready_mode = READY_HIGH;
+    note("irq_core_reset: a core reset while hclk is stopped, after a job's end and after a BIST run");
+    irq_core_reset_case(0, "irq_core_reset after a job");
+    irq_core_reset_case(1, "irq_core_reset after a BIST run");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run 6: TAP and memory BIST
   // ------------------------------------------------------------------
 
@@ -3317,6 +3396,7 @@ module naturalist_ce_tb;
       "abort_backpressure": return 360.0;
       "bus_reset_access": return 2.0;
       "irq_job_end": return 720.0;
+      "irq_core_reset": return 60.0;
       default: return 600.0;
     endcase
   endfunction
@@ -3336,6 +3416,7 @@ module naturalist_ce_tb;
       "abort_backpressure": test_abort_backpressure();
       "bus_reset_access": test_bus_reset_access();
       "irq_job_end": test_irq_job_end();
+      "irq_core_reset": test_irq_core_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -14,7 +14,7 @@ TB_TOP_DEFINES ?=
 
 # Runs of the bench, plusargs joined by commas
 TOP_RUNS = test=workload test=collide test=order test=backpressure+abort_backpressure test=regs+irq_job_end \
-           test=bist,fault_macro=53,disturb_bank=0 test=control test=reset_core test=reset_other+bus_reset_access \
+           test=bist,fault_macro=53,disturb_bank=0 test=control test=reset_core+irq_core_reset test=reset_other+bus_reset_access \
            test=reset_min,seed=1 test=reset_min,seed=2,sweep=start test=reset_min,seed=3,sweep=bist
 
 TEST ?= workload

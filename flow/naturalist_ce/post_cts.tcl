@@ -210,7 +210,13 @@ proc edge_arrival {pin edge} {
 # 57 ps late, and no leaf near them came earlier on that edge (trial on the
 # placed top). A register more than 20 ps off takes the net of the tree
 # within 30 um, under the same clock gate, whose loads come closest to the
-# mean on the register's own active edge.
+# mean on the register's own active edge. A net takes at most four such
+# registers, and a branch net, which drives buffers, at most two: with no
+# cap, 16 registers of u_hash_1 took one branch net 137 um across, and the
+# routed top read 140.5 ps of clock slew at TT on them against 60 ps (run
+# release_2).
+set move_cap_leaf 4
+set move_cap_branch 2
 estimate_parasitics -placement
 set target [slice_target]
 set tree_nets {}
@@ -231,6 +237,13 @@ foreach net [$block getNets] {
         }
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $loads]} continue
+    set branch 0
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] eq "A"} {
+            set branch 1
+            break
+        }
+    }
     set sums {rise 0.0 fall 0.0}
     set points {}
     set timed 0
@@ -247,10 +260,12 @@ foreach net [$block getNets] {
     }
     if {!$timed} continue
     dict lappend tree_nets [clock_owner $net] [list $net $points \
-        [expr {[dict get $sums rise] / $timed}] [expr {[dict get $sums fall] / $timed}]]
+        [expr {[dict get $sums rise] / $timed}] [expr {[dict get $sums fall] / $timed}] $branch]
 }
 set moved 0
 set outliers 0
+set capped 0
+set taken {}
 foreach clock {clk hclk} {
     dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -266,8 +281,14 @@ foreach clock {clk hclk} {
         set y [expr {$y / double($dbu)}]
         set best_net ""
         set best_offset $offset
+        set full 0
         foreach candidate [dict get $tree_nets $owner] {
-            lassign $candidate net points rise fall
+            lassign $candidate net points rise fall branch
+            set name [$net getName]
+            if {[dict exists $taken $name] && [dict get $taken $name] >= ($branch ? $move_cap_branch : $move_cap_leaf)} {
+                set full 1
+                continue
+            }
             set near 0
             foreach point $points {
                 if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= 30.0} {
@@ -282,13 +303,17 @@ foreach clock {clk hclk} {
                 set best_offset $guess
             }
         }
-        if {$best_net eq ""} continue
+        if {$best_net eq ""} {
+            incr capped $full
+            continue
+        }
         $iterm disconnect
         $iterm connect $best_net
+        dict incr taken [$best_net getName]
         incr moved
     }
 }
-puts "post_cts: $outliers registers more than 20 ps off the slices' mean, $moved moved to a nearer tree net"
+puts "post_cts: $outliers registers more than 20 ps off the slices' mean, $moved moved to a nearer tree net, $capped left where a full net was passed over"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
 estimate_parasitics -placement

@@ -23,7 +23,7 @@ module ce_job (
   output logic             bist_refused,
 
   // Status copy, held while the snapshot is acknowledged
-  output logic [12:0]      snap_status,
+  output logic [13:0]      snap_status,
   output logic [31:0]      snap_rec_in,
   output logic [31:0]      snap_rec_drop,
   output logic [31:0]      snap_rec_out,
@@ -88,6 +88,7 @@ module ce_job (
   logic        bist_busy;
   logic        bist_done;
   logic [1:0]  bist_count;
+  logic        snapshot_first;
   logic        start_refused;
   logic [7:0]  cleared;
   logic [7:0]  idle;
@@ -162,6 +163,7 @@ module ce_job (
       bist_busy          <= 1'b0;
       bist_done          <= 1'b0;
       bist_count         <= 2'd0;
+      snapshot_first     <= 1'b1;
       bist_refuse        <= 1'b0;
       bist_refused       <= 1'b0;
       mbist_start        <= 1'b0;
@@ -177,6 +179,12 @@ module ce_job (
       cleared     <= slice_cleared;
       idle        <= slice_idle;
       idle_late   <= idle;
+
+      // Mark the first snapshot after this reset, so that the register port
+      // starts its count comparison anew even when it did not see the reset
+      if (snapshot_accept) begin
+        snapshot_first <= 1'b0;
+      end
 
       // Take the seed and enables with the grant
       if (grant_start) begin
@@ -271,7 +279,7 @@ module ce_job (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snap_status     <= {done_count, bist_count, phase, bist_refused, start_refused, bist_done, bist_busy, aborted,
+    snap_status     <= {snapshot_first, done_count, bist_count, phase, bist_refused, start_refused, bist_done, bist_busy, aborted,
                         done, phase != PHASE_IDLE};
     snap_rec_in     <= rec_in;
     snap_rec_drop   <= rec_drop;

@@ -36,7 +36,7 @@ module ce_regs (
   input  logic             snapshot_lost,
 
   // Status copy from the core, stable while the snapshot is acknowledged
-  input  logic [12:0]      snap_status,
+  input  logic [13:0]      snap_status,
   input  logic [31:0]      snap_rec_in,
   input  logic [31:0]      snap_rec_drop,
   input  logic [31:0]      snap_rec_out,
@@ -150,6 +150,7 @@ module ce_regs (
   logic [1:0]      irq_enable_next;
   logic [1:0]      irq_status_next;
   logic [1:0]      irq_event;
+  logic            copy_new;
   logic            busy;
   logic [31:0]     status_value;
   logic [31:0]     read_value;
@@ -199,10 +200,12 @@ module ce_regs (
   assign core_clear = !rst_n || core_reset;
 
   // Raise an event when a copy shows a new count of job ends or of BIST
-  // runs. The first copy after this port's or the core's reset only primes
-  // the comparison.
-  assign irq_event[0] = snapshot_capture && !snapshot_lost && primed && snap_status[12:11] != copy_status[12:11];
-  assign irq_event[1] = snapshot_capture && !snapshot_lost && primed && snap_status[10:9] != copy_status[10:9];
+  // runs. The first copy after this port's reset, and the first that the
+  // core takes after its own reset (marked in bit 13, since this port may
+  // not have seen that reset with hclk stopped), only prime the comparison.
+  assign copy_new     = snapshot_capture && !snapshot_lost && primed && !snap_status[13];
+  assign irq_event[0] = copy_new && snap_status[12:11] != copy_status[12:11];
+  assign irq_event[1] = copy_new && snap_status[10:9] != copy_status[10:9];
   assign irq_status_next = core_clear ? 2'b00 : (irq_status & ~(write_irq_status ? hwdata[1:0] : 2'b00)) | irq_event;
 
   // Leave the unused handshake outputs open. The START and ABORT answers
@@ -362,7 +365,7 @@ module ce_regs (
       copy_stalls     <= '0;
       copy_bist_fail  <= '0;
     end else begin
-      copy_status     <= snap_status;
+      copy_status     <= snap_status[12:0];
       copy_rec_in     <= snap_rec_in;
       copy_rec_drop   <= snap_rec_drop;
       copy_rec_out    <= snap_rec_out;

@@ -61,7 +61,7 @@ module naturalist_ce (
   logic                   xbar_rst_n;
   logic                   collect_rst_n;
   logic                   job_rst_n;
-  logic                   slice_rst_n;
+  logic [7:0]             slice_rst_n;
 
   // Input stages and hash units
   logic [1:0]             stream_valid;
@@ -109,7 +109,7 @@ module naturalist_ce (
   logic                   bist_acknowledge;
   logic                   bist_lost;
   logic                   bist_refused;
-  logic [12:0]            snap_status;
+  logic [13:0]            snap_status;
   logic [31:0]            snap_rec_in;
   logic [31:0]            snap_rec_drop;
   logic [31:0]            snap_rec_out;
@@ -186,9 +186,14 @@ module naturalist_ce (
   end
 
   // Release the slices one cycle after the collector, so that their egress
-  // credits always find an empty queue
-  always_ff @(posedge clk) begin
-    slice_rst_n <= collect_rst_n;
+  // credits always find an empty queue. Each slice has its own kept
+  // register, which sits beside the slice, so that no reset wire runs from
+  // one register to slices at both ends of the die.
+  for (genvar s = 0; s < 8; s++) begin : gen_slice_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst_n[s] <= collect_rst_n;
+    end
   end
 
   // Record inputs
@@ -444,7 +449,7 @@ module naturalist_ce (
   // Slices, column s mod 4, north row 0 to 3 and south row 4 to 7
   ce_slice u_slice_0 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[0]),
     .in0_valid   (slice_in_valid[0][0]),
     .in0_data    (slice_in_data[0][0]),
     .in0_index   (slice_in_index[0][0]),
@@ -476,7 +481,7 @@ module naturalist_ce (
 
   ce_slice u_slice_1 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[1]),
     .in0_valid   (slice_in_valid[0][1]),
     .in0_data    (slice_in_data[0][1]),
     .in0_index   (slice_in_index[0][1]),
@@ -508,7 +513,7 @@ module naturalist_ce (
 
   ce_slice u_slice_2 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[2]),
     .in0_valid   (slice_in_valid[0][2]),
     .in0_data    (slice_in_data[0][2]),
     .in0_index   (slice_in_index[0][2]),
@@ -540,7 +545,7 @@ module naturalist_ce (
 
   ce_slice u_slice_3 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[3]),
     .in0_valid   (slice_in_valid[0][3]),
     .in0_data    (slice_in_data[0][3]),
     .in0_index   (slice_in_index[0][3]),
@@ -572,7 +577,7 @@ module naturalist_ce (
 
   ce_slice u_slice_4 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[4]),
     .in0_valid   (slice_in_valid[0][4]),
     .in0_data    (slice_in_data[0][0]),
     .in0_index   (slice_in_index[0][0]),
@@ -604,7 +609,7 @@ module naturalist_ce (
 
   ce_slice u_slice_5 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[5]),
     .in0_valid   (slice_in_valid[0][5]),
     .in0_data    (slice_in_data[0][1]),
     .in0_index   (slice_in_index[0][1]),
@@ -636,7 +641,7 @@ module naturalist_ce (
 
   ce_slice u_slice_6 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[6]),
     .in0_valid   (slice_in_valid[0][6]),
     .in0_data    (slice_in_data[0][2]),
     .in0_index   (slice_in_index[0][2]),
@@ -668,7 +673,7 @@ module naturalist_ce (
 
   ce_slice u_slice_7 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[7]),
     .in0_valid   (slice_in_valid[0][7]),
     .in0_data    (slice_in_data[0][3]),
     .in0_index   (slice_in_index[0][3]),

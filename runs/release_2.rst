@@ -195,6 +195,85 @@ The split stage (from 09:35 UTC) lists every routed pin within 10% of the
     eco_split: scan_mode split at (3.1, 141.1) with BUFx12f_ASAP7_75t_R for 1 of 1 loads
     eco_split: 64972 nets to reroute
 
+The split stage's detailed route of every net from its guides ended with
+0 violations and 1,417,217 um of wire. The threshold swap then moved 57 cells on paths
+that missed setup to SLVT and 2 launching cells to a slower flavour for
+hold::
+
+    eco_vt: final slow setup WNS 10.7 ps TNS 0.0 ps, hold WNS 3.4 ps
+    eco_hold: final fast setup WNS 165.2 ps TNS 0.0 ps, hold WNS 1.5 ps
+
+Metal fill and the GDS followed, and the step ended at 11:35 UTC after
+17,993 s.
+
+Top sign-off, flat checks and final-netlist simulations
+--------------------------------------------------------
+
+The step ``top-signoff-flat-verif`` ran for 5,545 s and failed. The
+sign-off command read the final top::
+
+    SIGNOFF FAIL naturalist_ce (not signed off): 27 passed; failed: crossings, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+- crossings: in shift, 479 crossings with no entry, from ``rst_n`` and
+  ``hresetn`` to registers of both domains. ``scan_mode`` selects the reset
+  bypass in shift, and with ``scan_en`` free in shift since the constraints
+  of this release, the check reads the registers' functional inputs.
+- clocks: the clock slew at TT is 140.5 ps against 60 ps at
+  ``u_hash_1.out_bucket[0]$_DFF_P_/CLK``, 40 of 17,589 clock pins over. The
+  tree hook had moved 16 outlying registers of ``u_hash_1``'s third stage
+  onto one branch net of that gate's tree, 137 um across (100 registers
+  moved in all).
+- electrical: one pin over the 320 ps slew limit in every mode and corner,
+  ``wire3297/A`` at 406.8 ps at SS, on the 187 um wire from ``wire3298``
+  at (106.9, 182.5) toward an output buffer on the west edge. The split
+  stage had not listed it.
+
+Every other check passed, among them slack (72 of 72 items: setup
++10.7 ps at SS, hold +1.5 ps at FF in function), equiv, rtl, gatesim
+(24 of 24), lvs, drc, ir (1.45% of VDD), power (524.31 mW) and record.
+``scan_en`` is timed in shift and meets its budget: its worst path, to
+``u_slice_3``, has +4,020 ps of setup slack at SS.
+
+The flat checks on the extracted netlists of both levels failed:
+
+- ``make flat-timing``: setup at SS in func, capture and bist is -13.3 ps
+  with 2 violations, both from the one ``slice_rst_n`` register beside
+  slice 3, through five repeaters, into the reset register of slice 4
+  (-13.3 ps) and slice 0 (-2.0 ps); the slices' views had given this path
+  a setup of -52.8 ps at the slice pin, where the slice's own hold buffer
+  and input buffer make it about -6 ps. Hold at FF is +1.5 ps, shift setup
+  +1,469.4 ps.
+- ``make flat-clock``: insertion to the latest slice register 596.4 ps at
+  SS (limit 600), spread 66.6 ps; the 11,016 top registers at slice ports
+  are -16.9 to +30.1 ps about the slices' mean of 565.5 ps against 30 ps,
+  the latest ``u_xbar.slice_index[37]``. At FF every figure is met.
+
+All 19 targets of ``make verif-all`` passed on the final netlists of both
+levels, among them the scan shift through every chain and the BIST runs.
+``top-measure`` passed (hold buffers 5.27% of cell area, SLVT 9.2% of
+cells), as did ``ir-power``, its case, and the hand-off (30 views), which
+marks the top not signed off.
+
+Causes and what the next layout changes
+---------------------------------------
+
+The top of this run is not signed off, and the next top layout,
+``release_3``, also takes the top RTL change for the core reset while
+``hclk`` is stopped. Commit 838829a carries the RTL, bench, document and
+tree-hook changes, and the commit after it the routed ECO's register
+step:
+
+- each slice takes its reset from a kept register of its own, so that no
+  reset wire runs from one register to slices at both ends of the die;
+- the tree hook moves at most four outlying registers onto one tree net
+  and at most two onto a branch net;
+- the crossing check lists the shift mode's reset bypass as scheme other,
+  with the integration notes asking the tester to change ``rst_n`` and
+  ``hresetn`` in scan mode only with the clocks stopped;
+- the routed ECO moves registers more than 20 ps off the slices' mean
+  onto a nearer clock net of their group, as the tree hook does on
+  estimated wires.
+
 Progress
 --------
 
@@ -207,6 +286,12 @@ slice-checks-and-top-flow       dbfb54b     stopped        from 03:02 UTC: slice
                                                            only, top routed (0 violations), routed ECO
                                                            stopped by the session's end
 start (resumed)                 faaedfc     \-             06:34 UTC, 2026-12-28
-slice-checks-and-top-flow       faaedfc     running        slice sign-off PASS, slice-measure PASS; top's
-                                                           routed ECO 0 violations; split stage running
+slice-checks-and-top-flow       faaedfc     PASS           17,993 s: slice sign-off PASS, slice-measure
+                                                           PASS; top routed ECO, split stage and final
+top-signoff-flat-verif          15a218c     FAIL           5,545 s: top SIGNOFF FAIL (crossings, clocks,
+                                                           electrical); flat-timing and flat-clock FAIL;
+                                                           verif-all PASS
+top-measure                     15a218c     PASS           6 s
+ir-power, ir-power-case         15a218c     PASS           1 s each
+handoff                         15a218c     PASS           717 s, the top marked not signed off
 ==============================  ==========  =============  ===========================================

@@ -304,9 +304,121 @@ puts [format "eco_clock: %d of %d groups changed, %d stages added and %d removed
     [tcl::mathfunc::min {*}[dict values $::eco_clock_before]] [tcl::mathfunc::max {*}[dict values $::eco_clock_before]] \
     $outside $tolerance]
 
+# Move outlying registers to a tree net nearer the slices' mean
+# A group's mean can sit within the tolerance while single registers of it
+# do not: after the chains above, u_xbar.slice_index[37] read +30.1 ps in
+# the flat clock check of run release_2 against 30 ps. As in the hook after
+# the tree, a register more than 20 ps off takes the clock net, within
+# 30 um and in its own group, whose registers come at least 5 ps closer to
+# the mean, a leaf net at most four such registers and a branch net at most
+# two. Latches, which open on the other edge, stay. The detailed route
+# routes the changed nets anew.
+proc eco_clock_register_moves {target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [group_arrivals] means times
+    set owner_of {}
+    dict for {root members} $::group_members {
+        foreach member $members {
+            dict set owner_of $member $root
+        }
+    }
+    # Each group's clock nets, with their registers' places and mean arrival
+    set nets {}
+    dict for {member time} $times {
+        if {![dict exists $owner_of $member]} continue
+        set iterm [$block findITerm $member]
+        if {$iterm eq "NULL" || [string match DLL* [[[$iterm getInst] getMaster] getName]]} continue
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        dict lappend nets [dict get $owner_of $member] [$net getName] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $time]
+    }
+    set candidates {}
+    dict for {root entries} $nets {
+        set by_net {}
+        foreach {name point} $entries {
+            dict lappend by_net $name $point
+        }
+        dict for {name points} $by_net {
+            set net [$block findNet $name]
+            set branch 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+                    set branch 1
+                    break
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points])}]
+            dict lappend candidates $root [list $name $points $mean $branch]
+        }
+    }
+    set taken {}
+    set changed {}
+    set outliers 0
+    set worst_before 0.0
+    dict for {member time} $times {
+        if {![dict exists $owner_of $member]} continue
+        set offset [expr {$time - $target}]
+        if {abs($offset) > abs($worst_before)} {
+            set worst_before $offset
+        }
+        if {abs($offset) <= 20.0} continue
+        set iterm [$block findITerm $member]
+        if {$iterm eq "NULL" || [string match DLL* [[[$iterm getInst] getMaster] getName]]} continue
+        incr outliers
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set own [[$iterm getNet] getName]
+        set best_name ""
+        set best_offset $offset
+        foreach candidate [dict get $candidates [dict get $owner_of $member]] {
+            lassign $candidate name points mean branch
+            if {$name eq $own} continue
+            if {[dict exists $taken $name] && [dict get $taken $name] >= ($branch ? 2 : 4)} continue
+            set near 0
+            foreach point $points {
+                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= 30.0} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} continue
+            set guess [expr {$mean - $target}]
+            if {abs($guess) + 5.0 <= abs($best_offset)} {
+                set best_name $name
+                set best_offset $guess
+            }
+        }
+        if {$best_name eq ""} continue
+        lappend changed $own $best_name
+        $iterm disconnect
+        $iterm connect [$block findNet $best_name]
+        dict incr taken $best_name
+    }
+    set changed [lsort -unique $changed]
+    if {[llength $changed]} {
+        estimate_chain_nets $changed
+    }
+    set worst_after 0.0
+    lassign [group_arrivals] means times
+    dict for {member time} $times {
+        if {![dict exists $owner_of $member]} continue
+        set offset [expr {$time - $target}]
+        if {abs($offset) > abs($worst_after)} {
+            set worst_after $offset
+        }
+    }
+    puts [format "eco_clock: %d registers more than 20 ps off the slices' mean, %d moved to %d nearer tree nets, worst register %+.1f ps (was %+.1f)" \
+        $outliers [tcl::mathop::+ 0 {*}[dict values $taken]] [dict size $taken] $worst_after $worst_before]
+    return [dict size $taken]
+}
+lassign [eco_clock_offsets] target offsets
+set register_moves [eco_clock_register_moves $target]
+
 # Time the ports from the new mean arrival
 # The SDC took its reference registers from the layout as routed, and a
 # changed chain moves its registers with it.
-if {$added || $removed} {
+if {$added || $removed || $register_moves} {
     read_sdc $::env(FLOW_SDC_FILE)
 }

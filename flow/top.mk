@@ -214,9 +214,14 @@ top-eco: $(TOP_WORK)/eco.odb
 # Put a repeater halfway along each long net whose routed slew the ECO,
 # which judged its repair on estimated wires, left over or near the limit,
 # and route every net anew from its guide (run naturalist_ce_split_2). The
-# margin covers the other nets, whose wires the new route moves too.
-TOP_SPLIT_MARGIN ?= 0.1
-STAMP_INPUTS_top_split = flow/common/eco_split.tcl flow/common/eco.tcl $(TOP_ROUTE_INPUTS)
+# margin covers the other nets, whose wires the new route moves too: at
+# 10% (288 ps), wire3297/A of run release_2 read 264 ps before the new
+# route and 407 ps after it, its wire's capacitance up from 29.1 to 40.0 fF
+# beside its new neighbours at about the same resistance. At 20% (256 ps)
+# the stage splits 360 pins instead of 47 on that layout. This file is a
+# stamp input, since it holds the margin.
+TOP_SPLIT_MARGIN ?= 0.2
+STAMP_INPUTS_top_split = flow/common/eco_split.tcl flow/common/eco.tcl flow/top.mk $(TOP_ROUTE_INPUTS)
 $(TOP_WORK)/eco_split.odb: $(TOP_WORK)/eco.odb $(STAMPS)/top_split.sum
 	$(TOP_ORFS) vars
 	rm -f $(TOP_WORK)/eco.spef $@

@@ -310,9 +310,9 @@ puts [format "eco_clock: %d of %d groups changed, %d stages added and %d removed
 # the flat clock check of run release_2 against 30 ps. As in the hook after
 # the tree, a register more than 20 ps off takes the clock net, within
 # 30 um and in its own group, whose registers come at least 5 ps closer to
-# the mean, a leaf net at most four such registers and a branch net at most
-# two. Latches, which open on the other edge, stay. The detailed route
-# routes the changed nets anew.
+# the mean, a leaf net at most four such registers and a branch net none.
+# Latches, which open on the other edge, stay. The detailed route routes
+# the changed nets anew.
 proc eco_clock_register_moves {target} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -375,7 +375,7 @@ proc eco_clock_register_moves {target} {
         foreach candidate [dict get $candidates [dict get $owner_of $member]] {
             lassign $candidate name points mean branch
             if {$name eq $own} continue
-            if {[dict exists $taken $name] && [dict get $taken $name] >= ($branch ? 2 : 4)} continue
+            if {$branch || ([dict exists $taken $name] && [dict get $taken $name] >= 4)} continue
             set near 0
             foreach point $points {
                 if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= 30.0} {

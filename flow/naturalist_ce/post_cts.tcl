@@ -210,13 +210,14 @@ proc edge_arrival {pin edge} {
 # 57 ps late, and no leaf near them came earlier on that edge (trial on the
 # placed top). A register more than 20 ps off takes the net of the tree
 # within 30 um, under the same clock gate, whose loads come closest to the
-# mean on the register's own active edge. A net takes at most four such
-# registers, and a branch net, which drives buffers, at most two: with no
-# cap, 16 registers of u_hash_1 took one branch net 137 um across, and the
-# routed top read 140.5 ps of clock slew at TT on them against 60 ps (run
-# release_2).
+# mean on the register's own active edge. A leaf net takes at most four
+# such registers, and a branch net, which drives buffers, none: 11
+# registers of u_hash_1 took one branch net 137 um across, and the routed
+# top read 140.5 ps of clock slew at TT on them against 60 ps (run
+# release_2); with two at most, that net still spans 130 um with two
+# registers at its far end (trial on release_2's placed top).
 set move_cap_leaf 4
-set move_cap_branch 2
+set move_cap_branch 0
 estimate_parasitics -placement
 set target [slice_target]
 set tree_nets {}

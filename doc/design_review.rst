@@ -124,13 +124,13 @@ carries the case.
        320 ps at the top and 220 ps in a slice.
      - slice share: ``ce_slice_route_6``, 184.8 ps at SS from the slice pin
        to the registers' mean. Whole tree: ``make flat-clock`` on the final
-       top of ``naturalist_ce_split_2``, 591.8 ps on average and 620.8 ps at
-       worst to the slice registers and macros at SS (800.2 ps in
-       ``naturalist_ce_route_2``). The redrawn H-tree of
-       ``naturalist_ce_route_6``: 591.5 ps at worst on its routed top before
-       the routed ECO
-     - slice passed, top misses by 20.8 ps on the signed-off top; the
-       redrawn tree's final top not yet measured
+       top of ``release_2``, with the redrawn H-tree, 565.5 ps on average
+       and 596.4 ps at worst to the slice registers and macros at SS
+       (620.8 ps on the signed-off top of ``naturalist_ce_split_2`` and
+       800.2 ps in ``naturalist_ce_route_2``)
+     - slice passed; top met by 3.6 ps on ``release_2``'s final top, which
+       is not signed off, and missed by 20.8 ps on the signed-off top of
+       the earlier RTL
    * - R9
      - The slice has at least 9,000 scan flip-flops, so its cells take about
        4,700 um2 rather than 3,600 um2, and the planned outline starts above
@@ -246,12 +246,12 @@ and C3. The slice rows rest on the routed slice of ``ce_slice_route_6``,
 whose timing on macro paths is an estimate from the SRAM's typical view.
 
 In short, R1 to R7, R9, R10, C1 to C4 and C6 are covered by runs that
-pass. R8 passes in the slice (184.8 ps) and misses at the top, where the
-final top of ``naturalist_ce_split_2`` reaches the slice registers and
-macros in 620.8 ps at worst (``make flat-clock``). The redrawn H-tree of
-``naturalist_ce_route_6`` reads 591.5 ps on its routed top before the
-routed ECO; its final top decides the row. C5 stays open with its
-measured figure.
+pass. R8 passes in the slice (184.8 ps), and the final top of
+``release_2``, with the redrawn H-tree, reaches the slice registers and
+macros in 596.4 ps at worst (``make flat-clock``), 3.6 ps inside the
+limit; that top is not signed off, and the signed-off top of
+``naturalist_ce_split_2`` read 620.8 ps. C5 stays open with its measured
+figure.
 
 C5 and C6 come from a review of the redesigned top clock tree and power
 grid. C6 is closed in the plan, and C5 stays open with its measured figure.

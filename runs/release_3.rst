@@ -45,6 +45,12 @@ mean to 17 nets::
 
     eco_clock: 144 registers more than 20 ps off the slices' mean, 47 moved to 17 nearer tree nets, worst register -30.9 ps (was -30.9)
 
+With no register allowed onto a branch net (commit e78c18d), the same
+trial moved 44 to 14 nets. The worst register, 30.9 ps early, has no later
+clock net of its group within 30 um in either trial::
+
+    eco_clock: 144 registers more than 20 ps off the slices' mean, 44 moved to 14 nearer tree nets, worst register -30.9 ps (was -30.9)
+
 On the extracted wires of ``release_2``'s routed ECO, before its split
 stage, 47 pins are within 10% of the slew limit, 360 within 20%, 642
 within 25% and 2,178 within 37.5%. ``wire3297/A``, which read 406.8 ps

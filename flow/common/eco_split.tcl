@@ -50,6 +50,50 @@ proc slew_violations {tag} {
     return $pins
 }
 set violations [slew_violations routed]
+
+# List the clock pins of the tree builder's nets over the clock slew limit
+# Sign-off holds registers' clock pins to 60 ps at TT, and run release_2
+# read 140.5 ps there on a branch net of u_hash_1's third stage and up to
+# 77 ps on the leaf nets below it. The listing reads SS, whose clock slews
+# run higher than TT's: in release_2 every register over 60 ps at TT read
+# at least 72.3 ps at SS, and 66 registers read over 66 ps at SS, 26 of
+# them within 60 ps at TT, so the listing takes 66 ps at SS (on that
+# layout's routed ECO, 60 ps at SS listed 160 pins, among them collector
+# entries that TT passes). Only nets that the tree builder made (clkbuf_*) are
+# split, so the trunks, H-tree and delay chains, which set the slices'
+# insertion, keep their cells. ECO_SPLIT_CLOCK_PS sets the listing's limit,
+# 0 to list none.
+set clock_limit [expr {[info exists ::env(ECO_SPLIT_CLOCK_PS)] ? $::env(ECO_SPLIT_CLOCK_PS) : 66.0}]
+if {$clock_limit > 0} {
+    # set_max_transition -clock_path left report_check_types at the design
+    # limit (trial on release_2's routed ECO), so each load's slew is read
+    set clock_pins {}
+    foreach db_net [$block getNets] {
+        if {[$db_net getSigType] ne "CLOCK"} continue
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} continue
+            if {[get_property -object_type pin $pin slew_max] > $clock_limit && $pin_name ni $violations} {
+                lappend clock_pins $pin_name
+            }
+        }
+    }
+    set clock_pins [lsort -unique $clock_pins]
+    puts [format "eco_split: %d clock pins of the tree builder's nets over %.0f ps at slow" [llength $clock_pins] $clock_limit]
+    lappend violations {*}$clock_pins
+}
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "list"} {
+    foreach pin_name $violations {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        puts "eco_split: listed $pin_name on [get_full_name [get_nets -of_objects $pin]]"
+    }
+    exit
+}
 if {[llength $violations] == 0} {
     write_db $::env(ECO_OUT)
     puts "eco_split: nothing to split, wrote $::env(ECO_OUT)"

@@ -319,6 +319,22 @@ detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 global_connect
 estimate_parasitics -placement
 
+# Keep the clock gates as they are
+# The setup repair cloned the clock gates of u_regs.copy_clk and
+# u_job.snapshot_clk about 190 um from the originals, and the clones drove
+# 70 and 82 of the built trees' buffers; that tree stage read top registers
+# up to 238.0 ps after the slices' mean, where release_2's read 37.4 ps (run
+# release_3's first tree stage). A clock gate roots its registers' group,
+# so no repair may clone, move or resize one.
+set icgs 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr icgs
+    }
+}
+puts "post_cts: $icgs clock gates kept out of the repairs"
+
 # Repair setup and hold against the built trees
 source $::env(PROJECT_ROOT)/flow/naturalist_ce/repair.tcl
 repair_timing_helper

@@ -214,10 +214,6 @@ if {[info exists ::env(ECO_EXTRA_PINS)] && [file exists $::env(ECO_EXTRA_PINS)]}
 if {[info exists ::env(ECO_PRE_TCL)] && $::env(ECO_PRE_TCL) ne ""} {
     source $::env(ECO_PRE_TCL)
 }
-# ECO_STOP=pre ends a trial of the level's own edits here, without writing
-if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "pre"} {
-    exit
-}
 
 set violations [electrical_violations design]
 

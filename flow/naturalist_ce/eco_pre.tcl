@@ -67,3 +67,8 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch $port_nets
 puts "eco: [llength $port_nets] input port nets kept out of the repair"
+
+# ECO_STOP=pre ends a trial of these edits here, without writing
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "pre"} {
+    exit
+}

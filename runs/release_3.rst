@@ -56,6 +56,47 @@ stage, 47 pins are within 10% of the slew limit, 360 within 20%, 642
 within 25% and 2,178 within 37.5%. ``wire3297/A``, which read 406.8 ps
 after the split stage's new route, read 264.4 ps before it.
 
+First tree stage, and the restart
+---------------------------------
+
+The top was placed and passed its placed checks in every mode, with 0
+unconstrained endpoints. Each slice's new reset register sits at its
+slice's reset pin, from (142.6, 181.2) for slice 4 to (769.9, 252.2) for
+slice 3, and the collector's reset register at (348.9, 215.5) feeds them.
+
+The first tree stage went wrong in two ways. The register port's
+registers had their centroid more than 50 um from their tap, so the hook
+before the tree laid them a branch of 4 repeaters, and before any chain
+one group came 231.7 ps after the slices' mean (release_2: every group
+before it); the port's registers came 44 ps late on average. Its setup
+repair then cloned two clock gates, those of ``u_regs.copy_clk`` and
+``u_job.snapshot_clk``, about 190 um from the originals, the clones driving
+70 and 82 of the built trees' buffers. The stage read the top registers at
+-23.4 to +238.0 ps about the slices' mean (release_2: -19.7 to +37.4 ps),
+with slices 1 and 5 at 494.6 ps against 480.0 to 484.1 ps for the others::
+
+    post_cts: 17418 group registers timed, slices' mean register arrival 670.5 ps at slow, groups -233.3 to 106.3 ps before it
+    post_cts: 302 registers more than 20 ps off the slices' mean, 89 moved to a nearer tree net, 58 left where a full net was passed over
+    post_cts: slices' mean register arrival 669.7 ps at slow, top registers -23.4 to +238.0 ps about it
+    post_cts: top registers' mean 669.9 ps, hclk registers' mean 713.9 ps at slow
+
+The run was stopped at the start of the detailed route. Commit 6d443da
+keeps every clock gate out of the repairs and adds the clock listing of
+the split stage, and the commit after 27e404a keeps the register port's
+root beside its tap however far its registers lie. Its resume (18:39 UTC) found the slice ECO's stamp changed,
+since commit 86440a6 had put the trial stop into ``flow/common/eco.tcl``, an
+input of the slice ECO as well; the slice ECO started and was stopped
+within two minutes, after it had removed its output database. Commit
+27e404a moves the trial stop into the top's own script, so that the slice
+ECO's inputs are again those that built the signed-off slice. In the build
+folder the slice ECO's stamp was written again from those inputs, dated
+back, and an empty file stands in for the removed ECO database, dated
+before the stages that read it, so that the slice's stages stand; a stage
+that read the empty file would fail. A clean build rebuilds it from the
+committed files. The run resumed at 18:41 UTC with its slice step finding
+every stamp unchanged, and was stopped again in the tree stage for the
+register port's root.
+
 Progress
 --------
 
@@ -64,5 +105,10 @@ Step                            Commit      Result         Time
 ==============================  ==========  =============  ===========================================
 start                           838829a     \-             16:04 UTC, 2026-12-28
 slice-flow                      838829a     PASS           0 s: every slice stage's stamp held
-slice-checks-and-top-flow       838829a     running        top synthesis and placement
+slice-checks-and-top-flow       838829a     stopped        top placed and checked; tree stage cloned two
+                                                           clock gates; stopped at the detailed route
+start (resumed)                 6d443da     stopped        18:39 UTC: the slice ECO started on a changed
+                                                           stamp and was stopped
+start (resumed)                 27e404a     stopped        18:41 UTC: slice-flow PASS in 0 s; stopped in
+                                                           the tree stage
 ==============================  ==========  =============  ===========================================

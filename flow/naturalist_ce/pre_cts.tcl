@@ -257,13 +257,13 @@ foreach iterm $clk_sinks {
 # since the record pins' wires fill the spine's edges in between. Each
 # branch takes its own track in the strip. Returns the root's net.
 set ::strip_branches {}
-proc hang_group {name tap_x tap_y tap_net iterms {run_x ""}} {
+proc hang_group {name tap_x tap_y tap_net iterms {run_x ""} {reach 50.0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
     set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
     set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
-    if {abs($centre_x - $tap_x) + abs($centre_y - $tap_y) <= 50.0} {
+    if {abs($centre_x - $tap_x) + abs($centre_y - $tap_y) <= $reach} {
         set net [add_trunk_buffer $name $tap_x $tap_y $tap_net]
     } else {
         if {$run_x eq ""} {
@@ -337,9 +337,16 @@ foreach iterm $hclk_sinks {
         lappend hclk_registers $iterm
     }
 }
+# Their root stays beside the tap however far their centroid lies: hclk's
+# path already ends at the slices' mean, and a branch makes the port late.
+# In run release_3's first tree stage the centroid lay more than 50 um
+# from the tap, a branch of 4 repeaters was laid, the port's registers came
+# 44 ps after the slices' mean on average, and one group came 231.7 ps
+# after it before any chain; release_2, with the root beside the tap, had
+# every group before the mean.
 set tree_nets [concat [dict values $register_nets] [dict values $margin_nets] [dict values $gate_nets]]
 lappend tree_nets [hang_group hclk_registers [lindex $::column_xs 0] $hclk_middle \
-    $hclk_column_net $hclk_registers [expr {$::trunk_x - 1.5}]]
+    $hclk_column_net $hclk_registers [expr {$::trunk_x - 1.5}] 1000.0]
 lappend ::group_root_names hclk_registers
 set hclk_branch_net [[[$block findInst hclk_registers] findITerm A] getNet]
 foreach iterm $hclk_gates {

@@ -68,10 +68,10 @@ The first tree stage went wrong in two ways. The register port's
 registers had their centroid more than 50 um from their tap, so the hook
 before the tree laid them a branch of 4 repeaters, and before any chain
 one group came 231.7 ps after the slices' mean (release_2: every group
-before it); the port's registers came 44 ps late on average. Its setup
-repair then cloned two clock gates, those of ``u_regs.copy_clk`` and
+before it); the port's registers came 44 ps late on average. The tree
+builder also cloned two clock gates, those of ``u_regs.copy_clk`` and
 ``u_job.snapshot_clk``, about 190 um from the originals, the clones driving
-70 and 82 of the built trees' buffers. The stage read the top registers at
+70 and 82 of the built trees' buffers from the originals' clock nets. The stage read the top registers at
 -23.4 to +238.0 ps about the slices' mean (release_2: -19.7 to +37.4 ps),
 with slices 1 and 5 at 494.6 ps against 480.0 to 484.1 ps for the others::
 
@@ -97,6 +97,28 @@ committed files. The run resumed at 18:41 UTC with its slice step finding
 every stamp unchanged, and was stopped again in the tree stage for the
 register port's root.
 
+Second tree stage
+-----------------
+
+With the register port's root beside its tap (commit 5cc6c8a), the tree
+stage laid no branch for it, and the port's registers came 6.1 ps before
+the slices' mean on average. One group still came 107.5 ps after the mean
+before any chain, and the stage read top registers up to +118.2 ps, with
+4,006 hold misses at first, down to -173.3 ps at ``u_job.snap_stalls[95]``,
+that took 7,176 hold buffers::
+
+    post_cts: 17418 group registers timed, slices' mean register arrival 670.5 ps at slow, groups -107.5 to 214.9 ps before it
+    post_cts: slices' mean register arrival 669.7 ps at slow, top registers -23.4 to +118.2 ps about it
+    post_cts: top registers' mean 669.9 ps, hclk registers' mean 663.6 ps at slow
+
+The clones of the two clock gates were there again; the tree builder makes
+them, with no message, and each keeps the original's clock net, whose wire
+runs unbuffered to it. The setup repair had cloned none, as the first
+stage's record had supposed. The run was stopped in its detailed route,
+and the hook after the tree now feeds a clone on hclk from the nearest
+stage of hclk's trunk and one on clk from its column's gate net, so that it
+comes early and the chains hold it back.
+
 Progress
 --------
 
@@ -111,4 +133,6 @@ start (resumed)                 6d443da     stopped        18:39 UTC: the slice 
                                                            stamp and was stopped
 start (resumed)                 27e404a     stopped        18:41 UTC: slice-flow PASS in 0 s; stopped in
                                                            the tree stage
+start (resumed)                 5cc6c8a     stopped        18:43 UTC: slice-flow PASS in 0 s; tree stage
+                                                           with a late group; stopped in the route
 ==============================  ==========  =============  ===========================================

@@ -16,6 +16,48 @@ foreach name [concat $::group_root_names {clock_gates_0 clock_gates_1 clock_gate
     [$block findInst $name] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
+# Feed the clock gates that the tree builder cloned from a tap near them
+# The tree builder clones a clock gate whose registers lie in clusters far
+# apart, and the clone keeps the original's clock net, whose wire then runs
+# to it unbuffered: in run release_3 the gates of u_regs.copy_clk and
+# u_job.snapshot_clk were cloned about 190 um east, and one group came
+# 107.5 ps after the slices' mean before any chain, which the chains, which
+# only add delay, cannot mend. A clone on hclk takes the nearest stage of
+# hclk's trunk, which runs east along the spine's south strip before it
+# turns back, and one on clk its column's gate net, as the hook before the
+# tree hangs the spine's gates; either comes early, and the chains below
+# hold it back.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match clone_* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "post_cts: clone [$inst getName] has no clock driver"
+    }
+    lassign [$inst getLocation] x y
+    if {[string match hclk* [[$driver getInst] getName]]} {
+        set feed ""
+        set best_distance 1e12
+        foreach stage [$block getInsts] {
+            if {![string match hclk_trunk_* [$stage getName]]} continue
+            lassign [$stage getLocation] stage_x stage_y
+            set distance [expr {abs($stage_x - $x) + abs($stage_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set feed $stage
+            }
+        }
+        if {$feed eq ""} {
+            error "post_cts: no hclk trunk stage for clone [$inst getName]"
+        }
+    } else {
+        set feed [$block findInst clock_gates_[nearest_column [expr {$x / double($dbu)}]]]
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$feed findITerm Y] getNet]
+    puts [format "post_cts: clone %s at (%.1f, %.1f) fed from %s" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$feed getName]]
+}
+
 # Double spacing for the trunks, H-trees and branches
 # Double-width wires left 69 RECTONLY markers on M5 where they met the
 # buffers' and slice pins' vias, which the router could not clear (run
@@ -320,12 +362,8 @@ global_connect
 estimate_parasitics -placement
 
 # Keep the clock gates as they are
-# The setup repair cloned the clock gates of u_regs.copy_clk and
-# u_job.snapshot_clk about 190 um from the originals, and the clones drove
-# 70 and 82 of the built trees' buffers; that tree stage read top registers
-# up to 238.0 ps after the slices' mean, where release_2's read 37.4 ps (run
-# release_3's first tree stage). A clock gate roots its registers' group,
-# so no repair may clone, move or resize one.
+# A clock gate roots its registers' group, and the chains above set its
+# arrival, so no repair may clone, move or resize one.
 set icgs 0
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -119,6 +119,32 @@ and the hook after the tree now feeds a clone on hclk from the nearest
 stage of hclk's trunk and one on clk from its column's gate net, so that it
 comes early and the chains hold it back.
 
+Third tree stage
+----------------
+
+The resume at commit b623aaf (19:32 UTC) ran the placed checks again, all
+passing, and the tree stage fed the two clones from a tap near each::
+
+    post_cts: clone clone_1_u_job.u_gate_snapshot.u_icg at (356.6, 216.8) fed from clock_gates_1
+    post_cts: clone clone_1_u_regs.u_gate_copy.u_icg at (352.9, 216.0) fed from hclk_trunk_7
+    post_cts: 17418 group registers timed, slices' mean register arrival 670.5 ps at slow, groups -112.5 to 224.2 ps before it
+    post_cts: slow setup WNS -0.3 ps TNS -0.3 ps, hold WNS 5.8 ps
+    post_cts: fast setup WNS 111.1 ps TNS 0.0 ps, hold WNS 4.8 ps
+    post_cts: slices' mean register arrival 669.7 ps at slow, top registers -24.8 to +123.3 ps about it
+    post_cts: top registers' mean 671.0 ps, hclk registers' mean 667.3 ps at slow
+
+One group still comes 112.5 ps after the slices' mean before any chain.
+Measured on the stage's database with placement estimates, the latest
+groups are all on hclk: the copy gate ``u_regs.u_gate_copy`` (301
+registers, from (161.5, 216.0)), the register port's own registers and the
+copy gate's clone, where the groups on clk read within a few ps of one
+another. The copy registers spread from the register port to about 350 um
+east, beside the job unit's snapshot registers that feed them. hclk's
+registers are timed with clk's only in shift, at 100 MHz, and the hold
+repair took 7,113 buffers for 4,024 endpoints, as release_2's tree stage
+took 7,214 for 4,079; the stage ends with setup -0.3 ps at SS and hold
++4.8 ps at FF, as release_2's did. The run goes on from this tree.
+
 Progress
 --------
 
@@ -135,4 +161,8 @@ start (resumed)                 27e404a     stopped        18:41 UTC: slice-flow
                                                            the tree stage
 start (resumed)                 5cc6c8a     stopped        18:43 UTC: slice-flow PASS in 0 s; tree stage
                                                            with a late group; stopped in the route
+start (resumed)                 b623aaf     \-             19:32 UTC
+slice-flow                      b623aaf     PASS           1 s
+slice-checks-and-top-flow       b623aaf     running        placed checks passed; tree stage as above;
+                                                           global and detailed route next
 ==============================  ==========  =============  ===========================================

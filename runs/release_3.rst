@@ -163,6 +163,8 @@ start (resumed)                 5cc6c8a     stopped        18:43 UTC: slice-flow
                                                            with a late group; stopped in the route
 start (resumed)                 b623aaf     \-             19:32 UTC
 slice-flow                      b623aaf     PASS           1 s
-slice-checks-and-top-flow       b623aaf     running        placed checks passed; tree stage as above;
-                                                           global and detailed route next
+slice-checks-and-top-flow       b623aaf     running        slice sign-off PASS (29 passed) and
+                                                           slice-measure PASS; top placed checks PASS,
+                                                           tree stage as above, global route 0
+                                                           overflow; detailed route from 20:14 UTC
 ==============================  ==========  =============  ===========================================

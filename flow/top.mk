@@ -194,14 +194,17 @@ TOP_ECO_REROUTE_ALL ?= 1
 
 # Repair what routing left, on the routed database: the grid's stacked
 # vias, the router's last markers, bare output ports, slew, setup and hold
-STAMP_INPUTS_top_eco = flow/common/eco.tcl flow/naturalist_ce/eco_pre.tcl flow/naturalist_ce/eco_clock.tcl flow/naturalist_ce/clock_groups.tcl flow/naturalist_ce/eco_post.tcl scripts/eco_run.sh $(TOP_ROUTE_INPUTS)
+STAMP_INPUTS_top_eco = flow/common/eco.tcl flow/naturalist_ce/eco_pre.tcl flow/naturalist_ce/eco_clock.tcl flow/naturalist_ce/clock_groups.tcl flow/naturalist_ce/eco_post.tcl flow/naturalist_ce/eco_gates.tcl scripts/eco_run.sh $(TOP_ROUTE_INPUTS)
 $(TOP_WORK)/eco.odb: $(TOP_WORK)/routed.odb $(STAMPS)/top_eco.sum
 	$(TOP_ORFS) vars
-	rm -f $(TOP_WORK)/routed.spef
-	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef \
+	rm -f $(TOP_WORK)/routed.spef $(TOP_WORK)/routed_gates.odb
+	ECO_IN=$(TOP_WORK)/routed.odb ECO_OUT=$(TOP_WORK)/routed_gates.odb \
+	  openroad -exit -no_init flow/naturalist_ce/eco_gates.tcl 2>&1 | tee $(TOP_WORK)/eco_gates.log | grep '^eco_gates:'
+	test -f $(TOP_WORK)/routed_gates.odb
+	ECO_STEP=extract ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed_gates.odb ECO_SPEF=$(TOP_WORK)/routed.spef \
 	  openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/common/eco.tcl 2>&1 | tee $(TOP_WORK)/eco_extract.log
 	test -f $(TOP_WORK)/routed.spef
-	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/routed.spef ECO_OUT=$@ \
+	ECO_VARS=$(TOP_VARS) ECO_IN=$(TOP_WORK)/routed_gates.odb ECO_SPEF=$(TOP_WORK)/routed.spef ECO_OUT=$@ \
 	  ECO_PRE_TCL=flow/naturalist_ce/eco_pre.tcl ECO_POST_TCL=flow/naturalist_ce/eco_post.tcl ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) \
 	  scripts/eco_run.sh $(TOP_WORK)/eco.log $(TOP_ROUTE_THREADS)
 	test -f $@

@@ -57,6 +57,9 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``release_2`` top          grt        not read    not read    not read   0         not run  not read
 ``release_2`` top          routed     -102.1 ps   -3.27 ns    -6.9 ps    0         0        not read
 ``release_2`` top          final      +10.7 ps    0.0 ps      +1.5 ps    0         0        12,251 um2
+``release_3`` top          cts        -0.3 ps     -0.3 ps     +4.8 ps    not run   not run  not read
+``release_3`` top          grt        not read    not read    not read   0         not run  not read
+``release_3`` top          routed     -68.1 ps    -1.00 ns    -4.8 ps    0         0        not read
 =========================  =========  ==========  ==========  =========  ========  =======  ===============
 
 The routed figures of ``ce_slice_route_3``, ``ce_slice_route_6`` and
@@ -93,7 +96,9 @@ slice's sign-off run with the release bars, and its top rows from the flow's
 tree stage, global route, the routed ECO's timing before repair and the
 sign-off run of the final top, which failed on crossings, clock slew and
 one pin's slew. The release run ``release_3`` (``runs/release_3.rst``) is
-one ``make signoff`` of the RTL of commit 838829a; it has no row yet.
+one ``make signoff`` of the RTL of commit 838829a; its rows hold what had
+run when they were written, the routed row being its routed ECO's timing
+before repair.
 
 The power trials ``naturalist_ce_grid_1`` (top grids on a placed top) and
 ``naturalist_ce_bumps_1`` (an alternating bump map on the routed top)

@@ -145,6 +145,31 @@ repair took 7,113 buffers for 4,024 endpoints, as release_2's tree stage
 took 7,214 for 4,079; the stage ends with setup -0.3 ps at SS and hold
 +4.8 ps at FF, as release_2's did. The run goes on from this tree.
 
+Route and routed ECO
+--------------------
+
+The global route ended with 0 overflow, and the detailed route with 0
+violations and 1,421,107 um of wire, at 21:50 UTC (33,482 violations after
+its first pass, 5,122 after the second, 188 after the fourth). Before its
+repair the routed ECO read::
+
+    eco: routed slow setup WNS -68.1 ps TNS -1002.4 ps, hold WNS 7.3 ps
+    eco: routed fast setup WNS 79.0 ps TNS 0.0 ps, hold WNS -4.8 ps
+    eco: routed 319 pins over their slew or capacitance limit
+
+(release_2: -102.1 ps and -3.27 ns at SS, -6.9 ps of hold at FF). Its slew
+repair then stopped on the keep flag that the tree hook had put on every
+clock gate, which the database keeps::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_regs.u_gate_copy.enable
+
+The step ``slice-checks-and-top-flow`` failed after 8,461 s, and the later
+steps failed for want of a final top. Commit f93968a starts the routed ECO
+from a copy of the routed database with the clock gates released
+(``flow/naturalist_ce/eco_gates.tcl``), and the run was resumed at that
+commit at 22:32 UTC; its slice step found every stamp unchanged, and the
+top goes on from its routed ECO. The session's end stops it there.
+
 Progress
 --------
 
@@ -163,8 +188,13 @@ start (resumed)                 5cc6c8a     stopped        18:43 UTC: slice-flow
                                                            with a late group; stopped in the route
 start (resumed)                 b623aaf     \-             19:32 UTC
 slice-flow                      b623aaf     PASS           1 s
-slice-checks-and-top-flow       b623aaf     running        slice sign-off PASS (29 passed) and
+slice-checks-and-top-flow       b623aaf     FAIL           8,461 s: slice sign-off PASS (29 passed),
                                                            slice-measure PASS; top placed checks PASS,
-                                                           tree stage as above, global route 0
-                                                           overflow; detailed route from 20:14 UTC
+                                                           tree as above, route 0 violations; routed
+                                                           ECO stopped on RSZ-3006
+top-signoff-flat-verif,         b623aaf     FAIL           no final top
+top-measure, ir-power, handoff
+start (resumed)                 f93968a     \-             22:32 UTC
+slice-flow                      f93968a     PASS           0 s
+slice-checks-and-top-flow       f93968a     running        top from its routed ECO
 ==============================  ==========  =============  ===========================================

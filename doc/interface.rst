@@ -380,11 +380,12 @@ stopped.
 ===========  ===========================  ==========================================================================
 Reset        Minimum length               Effect and first access
 ===========  ===========================  ==========================================================================
-``rst_n``    16 rising edges of ``clk``   Ends any job or BIST run. Records in flight are lost, the output stops
-                                          at once (``m_axis_tvalid`` low) and ``tready`` is low. The port accepts
-                                          no beat until a new START is granted. ``STATUS.core_reset`` reads 1
-                                          and ``CMD`` writes get ERROR until the core has left reset. Clears
-                                          ``IRQ_STATUS`` and drops ``irq``.
+``rst_n``    16 rising edges of ``clk``   Ends any job or BIST run. Records in flight are lost, the output stops at
+                                          once (``m_axis_tvalid`` low) and ``tready`` is low. The port accepts no
+                                          beat until a new START is granted. ``STATUS.core_reset`` reads 1 and
+                                          ``CMD`` writes get ERROR until the core has left reset. Clears
+                                          ``IRQ_STATUS`` and drops ``irq``, unless ``hclk`` is stopped for the whole
+                                          time that the core is in reset, when both keep their values.
 ``hresetn``  4 rising edges of ``hclk``   Returns every register to its reset value and drops ``irq``. A job or
                                           BIST run in progress continues. ``hreadyout`` is low from ``hresetn``
                                           falling until the second rising edge of ``hclk`` after it rises. A

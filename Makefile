@@ -20,6 +20,7 @@ $(STAMPS)/%.sum: FORCE
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/top_fix.mk
 -include tb/tb.mk
 -include model/model.mk
 -include verif/verif.mk

@@ -1,0 +1,162 @@
+# Top's last hold repair on the routed layout, after the threshold swaps
+# Run under openroad with ECO_VARS, ECO_IN, ECO_SPEF (extracted from
+# ECO_IN's routed wires) and ECO_OUT from the project's root.
+#
+# The split stage gives a tree builder's net a driver stage of its own
+# where its clock pins are over their slew, and so moves those registers'
+# clock edge: the snapshot registers behind the tree builder's clone of
+# u_job's snapshot gate came about 70 ps earlier in run release_3, and
+# four scan-in paths from them then missed hold by up to 45.4 ps at FF,
+# more than the threshold swap of flow/common/eco_hold.tcl can give. This
+# stage puts hold buffers on the paths that still miss, in the flow's
+# modes and in shift, and routes only the nets whose pins changed.
+#
+# The repair uses the same margins over the flow's as flow/common/eco.tcl,
+# and leaves the layout as it is when every path meets ECO_FIX_HOLD_TARGET
+# (1 ps by default) at both corners in both modes.
+
+source $::env(ECO_VARS)
+set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set ::block [ord::get_db_block]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
+set target [expr {[info exists ::env(ECO_FIX_HOLD_TARGET)] ? $::env(ECO_FIX_HOLD_TARGET) : 1.0}]
+set ::eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
+set ::eco_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4.0}]
+
+# Time both corners in the mode that is loaded
+proc fix_report {tag} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        set setup [worst_slack -corner $corner -max]
+        set hold [worst_slack -corner $corner -min]
+        puts [format "eco_fix: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $tag $corner \
+            $setup [total_negative_slack -corner $corner -max] $hold]
+        set worst [expr {min($worst, $hold)}]
+    }
+    return $worst
+}
+
+# Load shift's constraints over the flow's, as flow/naturalist_ce/eco_post.tcl does
+proc fix_shift {} {
+    unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+    read_sdc $::env(TOP_SHIFT_SDC_FILE)
+}
+
+# And back to the flow's
+proc fix_flow {} {
+    unset_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $::env(FLOW_SDC_FILE)
+}
+
+set flow_hold [fix_report "routed flow"]
+fix_shift
+set shift_hold [fix_report "routed shift"]
+fix_flow
+if {min($flow_hold, $shift_hold) >= $target} {
+    write_db $::env(ECO_OUT)
+    puts "eco_fix: every path meets the hold target of $target ps, wrote $::env(ECO_OUT)"
+    exit
+}
+
+# Record every instance, its master and its place
+set ::before {}
+foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Start the incremental global route from the saved guides, with the fill
+# cells out to leave room for the buffers
+remove_fillers
+source $::env(FASTROUTE_TCL)
+read_guides $::env(RESULTS_DIR)/route.guide
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Hold buffers, in the flow's modes and then in shift
+repair_timing -hold -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+fix_report "repaired flow"
+fix_shift
+repair_timing -hold -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+fix_report "repaired shift"
+fix_flow
+
+# The new cells, and the moved or resized ones
+proc fix_changed {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::before $name] || [dict get $::before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Legalise only the changed cells
+set locked {}
+set changed [fix_changed]
+foreach inst [$::block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Route the nets on the changed cells anew
+set changed [fix_changed]
+set nets {}
+foreach inst $changed {
+    puts "eco_fix: [$inst getName] [[$inst getMaster] getName]"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+# A pin that an earlier try's router found without an access point
+# (DRT-1231, listed in ECO_EXTRA_PINS by the recipe) has its net routed anew
+if {[info exists ::env(ECO_EXTRA_PINS)] && [file exists $::env(ECO_EXTRA_PINS)]} {
+    set stream [open $::env(ECO_EXTRA_PINS)]
+    foreach name [split [string trim [read $stream]] \n] {
+        set slash [string last / $name]
+        set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$name eq "" || $inst eq "NULL"} continue
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        dict set nets [$net getName] $net
+        puts "eco_fix: pin $name, net [$net getName], routed anew"
+    }
+    close $stream
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_fix: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_OUT)
+puts "eco_fix: wrote $::env(ECO_OUT)"

@@ -11,9 +11,12 @@
 # stage puts hold buffers on the paths that still miss, in the flow's
 # modes and in shift, and routes only the nets whose pins changed.
 #
-# The repair uses the same margins over the flow's as flow/common/eco.tcl,
-# and leaves the layout as it is when every path meets ECO_FIX_HOLD_TARGET
-# (1 ps by default) at both corners in both modes.
+# The stage leaves the layout as it is when every path meets
+# ECO_FIX_HOLD_TARGET (1 ps by default) at both corners in both modes.
+# Otherwise it repairs hold to the flow's own margin (HOLD_SLACK_MARGIN),
+# and not to the routed ECO's 4 ps above it, which would put buffers on
+# every path that the full route left a few picoseconds under that, and
+# keeps setup to the routed ECO's margin.
 
 source $::env(ECO_VARS)
 set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
@@ -32,7 +35,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 set target [expr {[info exists ::env(ECO_FIX_HOLD_TARGET)] ? $::env(ECO_FIX_HOLD_TARGET) : 1.0}]
 set ::eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
-set ::eco_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4.0}]
+set ::eco_hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Time both corners in the mode that is loaded
 proc fix_report {tag} {

@@ -80,11 +80,12 @@ foreach inst [$::block getInsts] {
     dict set ::before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Start the incremental global route from the saved guides, with the fill
-# cells out to leave room for the buffers
+# Start the incremental global route from the guides in the database,
+# with the fill cells out to leave room for the buffers. The flow's
+# route.guide predates the routed ECO and names nets that it removed
+# (GRT-0234), as in flow/common/eco_split.tcl.
 remove_fillers
 source $::env(FASTROUTE_TCL)
-read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -157,7 +158,14 @@ dict for {name net} $nets {
 }
 puts "eco_fix: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_fix_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router writes its last markers; a database with any is not written.
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    puts "eco_fix: the route left markers, see $drc_report"
+    exit 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

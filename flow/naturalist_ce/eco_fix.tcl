@@ -1,4 +1,5 @@
-# Top's last hold repair on the routed layout, after the threshold swaps
+# Top's last clock-slew and hold repair on the routed layout, after the
+# threshold swaps
 # Run under openroad with ECO_VARS, ECO_IN, ECO_SPEF (extracted from
 # ECO_IN's routed wires) and ECO_OUT from the project's root.
 #
@@ -64,13 +65,34 @@ proc fix_flow {} {
     read_sdc $::env(FLOW_SDC_FILE)
 }
 
+# List the nets of register clock pins over a slew at the slow corner that
+# stands in for sign-off's clock slew limit at TT (60 ps), as the split
+# stage's listing does (ECO_FIX_CLOCK_PS, 62 ps by default: pins at 60.7
+# and 61.3 ps at TT were left under the split stage's 66 ps in run
+# release_3)
+set clock_limit [expr {[info exists ::env(ECO_FIX_CLOCK_PS)] ? $::env(ECO_FIX_CLOCK_PS) : 62.0}]
+proc fix_clock_nets {limit} {
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit} {
+            dict lappend nets [get_full_name [get_nets -of_objects $pin]] [format "%s %.1f" [get_full_name $pin] $slew]
+        }
+    }
+    return $nets
+}
+set clock_nets [fix_clock_nets $clock_limit]
+dict for {name pins} $clock_nets {
+    puts "eco_fix: clock net $name, [llength $pins] pins over $clock_limit ps at slow, worst [lindex [lsort -real -decreasing -index 1 $pins] 0]"
+}
+
 set flow_hold [fix_report "routed flow"]
 fix_shift
 set shift_hold [fix_report "routed shift"]
 fix_flow
-if {min($flow_hold, $shift_hold) >= $target} {
+if {min($flow_hold, $shift_hold) >= $target && [dict size $clock_nets] == 0} {
     write_db $::env(ECO_OUT)
-    puts "eco_fix: every path meets the hold target of $target ps, wrote $::env(ECO_OUT)"
+    puts "eco_fix: every path meets the hold target of $target ps and no clock pin is over, wrote $::env(ECO_OUT)"
     exit
 }
 
@@ -88,6 +110,67 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Give each listed clock net leaf drivers
+# A net with more loads than a leaf of the tree gets one clock buffer for
+# each group of at most ECO_FIX_CLOCK_LEAF loads (16 by default), the
+# groups cut in halves across their longer side, each buffer at its
+# group's centre: the split stage gives the tree builder's unbuffered nets
+# a single stronger driver, and in run release_3 the 82 registers behind
+# the clone of u_job's snapshot gate still read 113.4 ps at TT on their
+# 50 fF net. A smaller net gets a stronger driver, BUFx16f, in place of a
+# BUFx12f. The new nets are timed without wires until they are routed.
+set leaf_size [expr {[info exists ::env(ECO_FIX_CLOCK_LEAF)] ? $::env(ECO_FIX_CLOCK_LEAF) : 16}]
+proc fix_bisect {pins size} {
+    if {[llength $pins] <= $size} {
+        return [list $pins]
+    }
+    set points {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend points [list $pin $x $y]
+    }
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap p [lsort -integer -index $axis $points] {lindex $p 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [fix_bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [fix_bisect [lrange $sorted $half end] $size]]
+}
+set leaf_master BUFx12f_ASAP7_75t_SL
+set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {name pins} $clock_nets {
+    set net [get_nets $name]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] > $leaf_size} {
+        set groups [fix_bisect $loads $leaf_size]
+        foreach group $groups {
+            set x 0.0
+            set y 0.0
+            foreach pin $group {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+                set x [expr {$x + $px / double([llength $group]) / $dbu}]
+                set y [expr {$y + $py / double([llength $group]) / $dbu}]
+            }
+            insert_buffer -net $net -load_pins $group -buffer_cell $leaf_master -location [list $x $y] -buffer_name eco_fix_clock
+            [[sta::sta_to_db_pin [lindex $group 0]] getNet] setSigType CLOCK
+        }
+        puts "eco_fix: clock net $name, [llength $loads] loads in [llength $groups] leaves"
+    } else {
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {[string match BUFx12f_* [[$inst getMaster] getName]]} {
+            $inst swapMaster $strong_master
+            puts "eco_fix: clock net $name, driver [$inst getName] now BUFx16f"
+        } else {
+            puts "eco_fix: clock net $name, driver [$inst getName] is [[$inst getMaster] getName], left as it is"
+        }
+    }
+}
+if {[dict size $clock_nets] > 0} {
+    fix_report "clock nets repaired, flow"
+}
 
 # Hold buffers, in the flow's modes and then in shift
 repair_timing -hold -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \

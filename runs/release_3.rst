@@ -170,6 +170,88 @@ from a copy of the routed database with the clock gates released
 commit at 22:32 UTC; its slice step found every stamp unchanged, and the
 top goes on from its routed ECO. The session's end stops it there.
 
+Routed ECO, split and threshold stages
+--------------------------------------
+
+The resumed run's routed ECO (commit f93968a) released the 54 clock gates
+and finished at 00:42 UTC on 2026-12-29. Its clock step left the snapshot
+gate's clone, which the tree builder made, as the latest group, and moved
+one register::
+
+    eco_clock: clone_1_u_job.u_gate_snapshot.u_icg +95.5 ps late with no stage left to remove
+    eco_clock: 118 registers more than 20 ps off the slices' mean, 1 moved to 1 nearer tree nets, worst register +106.8 ps (was +106.8)
+    eco: repaired slow setup WNS 10.2 ps, hold WNS 20.1 ps (estimated wires on changed nets)
+    eco: 1655 cells added, resized or moved
+    eco: 63835 nets to reroute
+
+Its route ended with 0 violations and 1,421,906 um. The split stage then
+listed 430 pins over 256 ps and 41 clock pins over 66 ps at SS, put 100
+repeaters in, 9 of them on clock nets, and routed every net anew; the
+machine ran on past the session's end until that route stopped. The run
+was resumed at commit 0189f49 at 03:39 UTC and the split stage ran again
+from its start: 0 violations, 1,422,290 um. Two of its clock repeaters
+took all the loads of the tree builder's unbuffered clone nets, the
+snapshot clone's 82 registers and the copy clone's 70, so that a BUFx12f
+drove each in place of an ICGx1. Those registers' clock came about 70 ps
+earlier, and the threshold stages ended under the hold target::
+
+    eco_vt: final slow setup WNS 9.0 ps TNS 0.0 ps, hold WNS -73.6 ps
+    eco_hold: final slow setup WNS 9.0 ps TNS 0.0 ps, hold WNS -37.0 ps
+    eco_hold: final fast setup WNS 164.2 ps TNS 0.0 ps, hold WNS -45.4 ps
+
+The four paths that miss run from the snapshot registers to scan inputs
+(``u_job.snap_stalls[39]`` to ``u_job.idle_late[1]``/SI and three more).
+
+Sign-off of the threshold stage's layout (stopped)
+--------------------------------------------------
+
+The step ``slice-checks-and-top-flow`` passed (8,678 s) with that layout as
+the final top, and ``top-signoff-flat-verif`` started. Its sign-off was
+stopped at 07:20 UTC, after these results, to free the cores for the last
+stage below; the ``drc``, ``antenna`` and later checks did not run on it:
+
+- passed: lock, size, structure, design, placement, grid, crossings (19 of
+  19, the shift mode's reset bypass now listed), equiv, bench, coverage,
+  macros, power, electrical (25 of 25; release_2's 406.8 ps wire is
+  gone), parasitics, corners, lvs, rtl, ir, gatesim, exceptions,
+  constrained, sdc, routing, mutants;
+- ``slack`` failed on hold alone, at every mode and corner, on the same
+  four endpoints: -45.4 ps at FF, -37.0 ps at SS;
+- ``clocks`` failed on clock slew at TT: 113.41 ps against 60 ps at
+  ``u_job.snap_stalls[122]``/CLK, 124 of 17,596 pins over (71 on the
+  snapshot clone's net, 51 on the copy clone's, and one each behind two
+  split repeaters at 60.7 and 61.3 ps).
+
+The flat checks on the same layout read:
+
+- ``flat-timing``: setup met in every mode; hold met in capture and bist,
+  and missed in shift at FF by 45.4 ps on the same paths;
+- ``flat-clock``: insertion 603.1 ps at SS against 600 ps (slices 1 and 5's
+  clock pins at 392 ps, the others 381 to 386 ps), spread 73.5 ps (met),
+  top registers at slice ports -142.5 to +54.3 ps about the slices' mean
+  against 30 ps: the earliest is ``u_job.snap_stalls[58]`` on the snapshot
+  clone's net, the latest ``u_xbar.slice_data[769]``.
+
+Last stage
+----------
+
+Commits 54eeda8 to 4433d22 add a last top stage after the threshold stages
+(``flow/top_fix.mk``, ``flow/naturalist_ce/eco_fix.tcl``). It gives each
+clock net with register pins over 62 ps at SS leaf buffers for groups of at
+most 16 loads, or a BUFx16f driver where the net is small, puts hold
+buffers on the paths under 1 ps in the flow's modes and in shift, and
+routes only the changed cells' nets. A second pass judges the first on its
+routed wires. Its first pass read::
+
+    eco_fix: clock net clonenet_1_u_job.snapshot_clk, 82 loads in 8 leaves
+    eco_fix: clock net clonenet_1_u_regs.copy_clk, 70 loads in 8 leaves
+    eco_fix: repaired flow fast setup WNS 164.2 ps TNS 0.0 ps, hold WNS 5.4 ps
+    eco_fix: repaired shift fast setup WNS 709.7 ps TNS 0.0 ps, hold WNS 5.4 ps
+    eco_fix: 63 cells added, resized or moved, 90 nets to route
+
+The stage does not move the early snapshot registers or the late ones
+behind the split stage's clock repeaters towards the slices' mean.
+
 Progress
 --------
 

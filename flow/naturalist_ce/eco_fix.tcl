@@ -81,9 +81,22 @@ proc fix_clock_nets {limit} {
     }
     return $nets
 }
-set clock_nets [fix_clock_nets $clock_limit]
-dict for {name pins} $clock_nets {
-    puts "eco_fix: clock net $name, [llength $pins] pins over $clock_limit ps at slow, worst [lindex [lsort -real -decreasing -index 1 $pins] 0]"
+# A net that the stage cannot mend (a small net whose driver is not a
+# BUFx12f) is reported and left out, so that a later pass does not route
+# the layout again for nothing
+set leaf_size [expr {[info exists ::env(ECO_FIX_CLOCK_LEAF)] ? $::env(ECO_FIX_CLOCK_LEAF) : 16}]
+set clock_nets {}
+dict for {name pins} [fix_clock_nets $clock_limit] {
+    set worst [lindex [lsort -real -decreasing -index 1 $pins] 0]
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength [get_pins -of_objects $net -filter "direction==input"]] <= $leaf_size
+        && ![string match BUFx12f_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        puts "eco_fix: clock net $name, [llength $pins] pins over $clock_limit ps at slow, worst $worst, driver [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name] left as it is"
+        continue
+    }
+    dict set clock_nets $name $pins
+    puts "eco_fix: clock net $name, [llength $pins] pins over $clock_limit ps at slow, worst $worst"
 }
 
 set flow_hold [fix_report "routed flow"]
@@ -120,7 +133,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the clone of u_job's snapshot gate still read 113.4 ps at TT on their
 # 50 fF net. A smaller net gets a stronger driver, BUFx16f, in place of a
 # BUFx12f. The new nets are timed without wires until they are routed.
-set leaf_size [expr {[info exists ::env(ECO_FIX_CLOCK_LEAF)] ? $::env(ECO_FIX_CLOCK_LEAF) : 16}]
 proc fix_bisect {pins size} {
     if {[llength $pins] <= $size} {
         return [list $pins]
@@ -160,12 +172,8 @@ dict for {name pins} $clock_nets {
     } else {
         set driver [get_pins -of_objects $net -filter "direction==output"]
         set inst [[sta::sta_to_db_pin $driver] getInst]
-        if {[string match BUFx12f_* [[$inst getMaster] getName]]} {
-            $inst swapMaster $strong_master
-            puts "eco_fix: clock net $name, driver [$inst getName] now BUFx16f"
-        } else {
-            puts "eco_fix: clock net $name, driver [$inst getName] is [[$inst getMaster] getName], left as it is"
-        }
+        $inst swapMaster $strong_master
+        puts "eco_fix: clock net $name, driver [$inst getName] now BUFx16f"
     }
 }
 if {[dict size $clock_nets] > 0} {
@@ -210,6 +218,13 @@ foreach inst $locked {
 
 # Route the nets on the changed cells anew
 set changed [fix_changed]
+if {[llength $changed] == 0} {
+    puts "eco_fix: no cell changed, wrote $::env(ECO_OUT)"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    write_db $::env(ECO_OUT)
+    exit
+}
 set nets {}
 foreach inst $changed {
     puts "eco_fix: [$inst getName] [[$inst getMaster] getName]"

@@ -249,8 +249,32 @@ routed wires. Its first pass read::
     eco_fix: repaired shift fast setup WNS 709.7 ps TNS 0.0 ps, hold WNS 5.4 ps
     eco_fix: 63 cells added, resized or moved, 90 nets to route
 
+Its route stopped after 50 minutes, in the router's third pass, on a pin
+of a net that the stage had not touched::
+
+    [ERROR DRT-1231] Pin u_collect.gen_queue\[7\].gen_entry\[0\].value\[134\]$_DFF_P_/D does not have access point
+
+and the second try, which routed that pin's net anew as well, ended with
+0 violations at 09:08 UTC (508, 325, 8 and 0 after its passes). The second
+pass then read the routed layout and wrote it unchanged::
+
+    eco_fix: routed flow slow setup WNS 9.4 ps TNS 0.0 ps, hold WNS 19.7 ps
+    eco_fix: routed flow fast setup WNS 164.2 ps TNS 0.0 ps, hold WNS 5.6 ps
+    eco_fix: routed shift slow setup WNS 398.7 ps TNS 0.0 ps, hold WNS 19.7 ps
+    eco_fix: routed shift fast setup WNS 709.0 ps TNS 0.0 ps, hold WNS 5.6 ps
+    eco_fix: every path meets the hold target of 1.0 ps and no clock pin is over, wrote .../eco_fix.odb
+
+Three clock pins still read 62.2 to 63.1 ps at SS, over the stage's
+62 ps: one behind the BUFx16f that the stage gave ``net17648``, two on
+leaf nets of the collector's queue entries driven by BUFx8 cells, which
+the stage leaves as they are, and which its last line does not count.
+The 62 ps at SS stands in for 60 ps at TT; sign-off judges them at TT.
+
 The stage does not move the early snapshot registers or the late ones
 behind the split stage's clock repeaters towards the slices' mean.
+
+The run was resumed with ``make signoff SIGNOFF_RESUME=1`` at 09:11 UTC, at
+commit fc4201d in the clone, from that stage's layout.
 
 Progress
 --------
@@ -278,5 +302,13 @@ top-signoff-flat-verif,         b623aaf     FAIL           no final top
 top-measure, ir-power, handoff
 start (resumed)                 f93968a     \-             22:32 UTC
 slice-flow                      f93968a     PASS           0 s
-slice-checks-and-top-flow       f93968a     running        top from its routed ECO
+slice-checks-and-top-flow       f93968a     stopped        routed ECO done (00:42 UTC); the split
+                                                           stage's route was cut off
+start (resumed)                 0189f49     \-             03:39 UTC, 2026-12-29
+slice-flow                      0189f49     PASS           0 s
+slice-checks-and-top-flow       0189f49     PASS           8,678 s: slice sign-off PASS again; split
+                                                           and threshold stages
+top-signoff-flat-verif          0189f49     stopped        at 07:20 UTC: slack and clocks FAIL, as above
+top last stage                  fc4201d     PASS           ``make top-eco-fix``, 07:22 to 09:11 UTC
+start (resumed)                 fc4201d     \-             09:11 UTC
 ==============================  ==========  =============  ===========================================

@@ -17,16 +17,16 @@ naturalist_ce,bench_cycles,10770
 naturalist_ce,bench_records_per_kcycle,2000
 naturalist_ce,bench_workload_from_ns,432
 naturalist_ce,bench_workload_to_ns,2479
-naturalist_ce,cell_area_um2,12252.6
+naturalist_ce,cell_area_um2,12221.7
 naturalist_ce,core_area_um2,373293
 naturalist_ce,die_area_um2,376615
-naturalist_ce,excepted_endpoints,4432
+naturalist_ce,excepted_endpoints,4440
 naturalist_ce,exceptions,19
-naturalist_ce,hold_slack_ns,0.000139
+naturalist_ce,hold_slack_ns,0.005596
 naturalist_ce,max_delays_ns,20.94
 naturalist_ce,period_ns,1
-naturalist_ce,power_mw,524.403
-naturalist_ce,setup_slack_ns,0.005458
-naturalist_ce,synth_cells,42133
-naturalist_ce,timed_endpoints,159540
-naturalist_ce,wire_length_um,1.41585e+06
+naturalist_ce,power_mw,524.395
+naturalist_ce,setup_slack_ns,0.009363
+naturalist_ce,synth_cells,41029
+naturalist_ce,timed_endpoints,159654
+naturalist_ce,wire_length_um,1.42252e+06

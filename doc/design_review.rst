@@ -123,14 +123,15 @@ carries the case.
        double-width and double-spacing rule on trunk and H-tree. Budget
        320 ps at the top and 220 ps in a slice.
      - slice share: ``ce_slice_route_6``, 184.8 ps at SS from the slice pin
-       to the registers' mean. Whole tree: ``make flat-clock`` on the final
-       top of ``release_2``, with the redrawn H-tree, 565.5 ps on average
-       and 596.4 ps at worst to the slice registers and macros at SS
-       (620.8 ps on the signed-off top of ``naturalist_ce_split_2`` and
-       800.2 ps in ``naturalist_ce_route_2``)
-     - slice passed; top met by 3.6 ps on ``release_2``'s final top, which
-       is not signed off, and missed by 20.8 ps on the signed-off top of
-       the earlier RTL
+       to the registers' mean. Whole tree: ``make flat-clock`` on the
+       signed-off top of ``release_3``, 566.9 ps on average and 603.1 ps at
+       worst to the slice registers and macros at SS (596.4 ps on the
+       unsigned final top of ``release_2``, 620.8 ps on the signed-off top
+       of ``naturalist_ce_split_2`` and 800.2 ps in
+       ``naturalist_ce_route_2``)
+     - slice passed; top missed by 3.1 ps on ``release_3``'s signed-off
+       top, where a buffer that the tree builder cloned and left without a
+       load delays slices 1 and 5 (``runs/release_3.rst``)
    * - R9
      - The slice has at least 9,000 scan flip-flops, so its cells take about
        4,700 um2 rather than 3,600 um2, and the planned outline starts above
@@ -246,12 +247,10 @@ and C3. The slice rows rest on the routed slice of ``ce_slice_route_6``,
 whose timing on macro paths is an estimate from the SRAM's typical view.
 
 In short, R1 to R7, R9, R10, C1 to C4 and C6 are covered by runs that
-pass. R8 passes in the slice (184.8 ps), and the final top of
-``release_2``, with the redrawn H-tree, reaches the slice registers and
-macros in 596.4 ps at worst (``make flat-clock``), 3.6 ps inside the
-limit; that top is not signed off, and the signed-off top of
-``naturalist_ce_split_2`` read 620.8 ps. C5 stays open with its measured
-figure.
+pass. R8 passes in the slice (184.8 ps); the signed-off top of
+``release_3`` reaches the slice registers and macros in 603.1 ps at worst
+(``make flat-clock``), 3.1 ps over the limit, so R8 stays open at the top
+with that figure and its cause. C5 stays open with its measured figure.
 
 C5 and C6 come from a review of the redesigned top clock tree and power
 grid. C6 is closed in the plan, and C5 stays open with its measured figure.

@@ -97,13 +97,13 @@ inside the slices and are timed from the macro's typical-only view with a
 
 The sign-off command does not compare a Liberty view with its layout. The
 project's check across the hierarchy is ``make flat-timing``, which times
-the top's netlist over the slices' netlists and SPEF. On the final top of
-run ``release_2`` it read -13.3 ps of setup at SS and +1.5 ps of hold at FF
-in func, capture and bist, and +1,469.4 ps and +3.3 ps in shift. The setup
-miss is the slice reset path: the slice's Liberty view gives ``rst_n`` a
-setup of -52.8 ps at SS against its clock pin, where the slice's own hold
-and input buffers make it about -6 ps in the flat timing, so the view is
-optimistic there (see Open items).
+the top's netlist over the slices' netlists and SPEF. On the signed-off
+top of run ``release_3`` it read +9.4 ps of setup at SS and +3.3 ps of hold
+at FF in func, capture and bist, and +1,456.0 ps and +3.3 ps in shift. The
+slice's Liberty view gives ``rst_n`` a setup of -52.8 ps at SS against its
+clock pin, where the slice's own hold and input buffers make it about
+-6 ps in the flat timing, so the view is optimistic there (see Open items);
+since commit 838829a each slice's reset comes from a register beside it.
 Outside shift it sets false the scan inputs of flip-flops whose scan enable
 is held at 0, which the kit times whatever the enable. It has not been run
 against the hand-off views.
@@ -132,28 +132,29 @@ All three clock pins are at the southwest corner. The block's own tree
 carries ``clk`` from its pin to the eight slices over an H-tree, and
 ``hclk`` over a trunk beside it, so that in shift the register port is
 clocked with the core. Measured on the extracted layout of the final top
-(``make flat-clock``, run ``release_2``):
+(``make flat-clock``, run ``release_3``):
 
 ==================================================  ==============  ==============
 Figure, ``clk``                                     SS              FF
 ==================================================  ==============  ==============
-pin to the slices' mean register arrival            565.5 ps        397.2 ps
-pin to the latest register or macro clock pin       596.4 ps        428.1 ps
-spread over slice registers and macro clock pins    66.6 ps         52.2 ps
-spread of the eight slice clock pins                5.7 ps          4.2 ps
-top registers at slice ports, about the mean        -16.9..+30.1    -22.3..+15.9
+pin to the slices' mean register arrival            566.9 ps        398.4 ps
+pin to the latest register or macro clock pin       603.1 ps        435.7 ps
+spread over slice registers and macro clock pins    73.5 ps         60.2 ps
+spread of the eight slice clock pins                11.4 ps         10.9 ps
+top registers at slice ports, about the mean        -119.7..+55.6   -80.6..+33.6
 ==================================================  ==============  ==============
 
 The macro clock pins are part of these figures, and their delays rest on
 the macro's typical-only view, so they are estimates. TT was not measured.
-The limits are 600 ps of insertion at SS, met by 3.6 ps, 100 ps of
-spread, met, and 30 ps for the top registers at slice ports, which one
-register misses by 0.1 ps (see Open items).
+The limits are 600 ps of insertion at SS, missed by 3.1 ps, 100 ps of
+spread, met, and 30 ps for the top registers at slice ports, missed by
+the snapshot registers (early) and by registers behind the split stage's
+clock repeaters (late) (see Open items).
 
 Balance your tree to the ``clk`` pin, with the block's insertion taken from
 the Liberty view. A chip register that exchanges data with the record
 ports should be clocked about the mean register arrival after the pin
-(565.5 ps at SS in run ``release_2``) to use the budgets as
+(566.9 ps at SS in run ``release_3``) to use the budgets as
 they stand. Clocked at the pin instead, it gains that insertion on the
 record inputs' setup and loses it on the record output's, and the inputs
 then need that much more hold delay. The Liberty arcs show both. ``hclk``
@@ -215,7 +216,7 @@ Load                                             Power       Current      Source
 sustained workload                               110 mW      157 mA       plan estimate
 all 64 macros in BIST, with tree and registers   250 mW      357 mA       plan estimate
 design point, 1.25 x the larger                  310 mW      443 mA       plan estimate
-judged by sign-off, workload activity plus       524.3 mW    749 mA       run ``release_2``
+judged by sign-off, workload activity plus       524.4 mW    749 mA       run ``release_3``
 3 mW on each macro
 one slice, judged the same way                   63.0 mW     90 mA        run ``ce_slice_route_6``
 ===============================================  ==========  ===========  ============================
@@ -227,7 +228,7 @@ load itself, and the levels share it because their drops add:
 Level                                           Share      Measured
 ==============================================  =========  ======================================
 top grid, bumps to the slices' supply pins      1.8%       1.45% on VDD, 1.29% on VSS
-                                                           (``release_2``)
+                                                           (``release_3``)
 slice grid, M6 pins to cells and macros         0.6%       0.345% on VDD, 0.350% on VSS
                                                            (``ce_slice_route_6``)
 total                                           2.4%
@@ -251,9 +252,9 @@ order. A lockup latch (DLLx1) ends each segment that feeds another clock
 domain or partition, and a scan flip-flop of the top beside the pin drives
 ``scan_out[k]``.
 
-The chains of run ``release_2`` hold 26,716 to 26,726 flip-flops and 12
-or 13 lockup latches each (traced through the final netlists of both
-levels by the hand-off). One load therefore takes 26,726 shift cycles,
+The chains of run ``release_3`` hold 26,718 to 26,728 flip-flops and 11
+to 13 lockup latches each (traced through the final netlists of both
+levels by the hand-off). One load therefore takes 26,728 shift cycles,
 0.27 ms at 100 MHz. ``scan_in`` is timed from ``hclk``, since each chain starts
 with the register port's flip-flops, and ``scan_out`` from ``clk``.
 
@@ -261,7 +262,7 @@ with the register port's flip-flops, and ``scan_out`` from ``clk``.
 every scan enable and clock-gate test enable in the block, against the scan
 ports' budget above. It may change up to 4 ns after a rising edge of
 ``clk``, and the block settles it within the 6 ns that remain: on the final
-layouts of run ``release_2`` the worst ``scan_en`` path has +4,020 ps of
+layouts of run ``release_3`` the worst ``scan_en`` path has +3,998 ps of
 setup slack at SS at the top and +5,410 ps in the slice. Your test
 program must let at least 6 ns pass between a change of ``scan_en`` and the
 next rising edge of ``clk`` or ``hclk``. This holds in capture as well,
@@ -380,8 +381,8 @@ Verification of the netlists
 shift through every chain of the slice and of the top through the slices,
 memory BIST from the TAP on the top with every macro clean and with one
 faulty macro, and the four-state reset checks. On the final netlists of
-run ``release_2`` all 19 targets passed, the four-state check with the
-resets released one after another included. The hand-off README says whether the simulations read the same
+run ``release_3`` all 21 targets passed, the four-state check with the
+resets released one after another and the bus reset hold included. The hand-off README says whether the simulations read the same
 databases as the hand-off.
 
 Open items
@@ -389,20 +390,16 @@ Open items
 
 Each miss stands in the project's pending list with its figure.
 
-- The top of the hand-off views, from run ``release_2``, is not signed
-  off: one branch net of a clock gate's tree reads 140.5 ps of clock slew
-  at TT against 60 ps, one pin 406.8 ps against the 320 ps slew limit, flat
-  setup misses by 13.3 ps at SS into slice 4's reset register, and one top
-  register at a slice port is +30.1 ps off the slices' mean against 30 ps.
-  Hold at FF has 1.5 ps of margin. A new top is being built (run
-  ``release_3``).
+- The clock insertion at SS is 603.1 ps at the latest slice register of
+  the signed-off top of run ``release_3``, 3.1 ps over the 600 ps limit,
+  and the top registers at slice ports lie -119.7 to +55.6 ps about the
+  slices' mean against 30 ps. Hold at FF has 5.6 ps of margin in the top's
+  sign-off and 3.3 ps in flat timing.
 - The top's sign-off times the slices through the slice's Liberty view,
   which gives ``rst_n`` a setup of -52.8 ps at SS against its clock pin,
   where flat timing reads about -6 ps through the slice's own buffers; the
   view is optimistic there, and ``make flat-timing`` is the check that
   finds it.
-- The clock insertion at SS is 596.4 ps at the latest slice register,
-  3.6 ps inside the 600 ps limit.
 - The block's IR drop holds for the bump map above. On one 50 um array with
   the rails alternating, the top's VDD drop is 1.93%, over its 1.8% share.
 - The SRAM macros are empty cells in the GDS, and their timing and power

@@ -30,48 +30,49 @@ committed.
 ==================  ===========================  ===============  =============================
 Level               Layout run                   Layout commit    Sign-off
 ==================  ===========================  ===============  =============================
-``ce_slice``        ``release_2``                eafb5da          SIGNOFF PASS, 29 checks
-``naturalist_ce``   ``release_2``                dbfb54b          SIGNOFF FAIL: crossings,
-                                                                  clocks, electrical
+``ce_slice``        ``release_3`` (layout of     eafb5da          SIGNOFF PASS, 29 checks
+                    ``release_2``)
+``naturalist_ce``   ``release_3``                fc4201d          SIGNOFF PASS, 30 checks
+                                                                  (record of commit dc6b610)
 ==================  ===========================  ===============  =============================
 
 What was run
 ------------
 
-Run ``release_2`` (``runs/release_2.rst``) is one ``make signoff`` from a
-clean clone on an empty build folder, resumed across three sessions: the
-slice from commit eafb5da with the threshold swap of commit 4c2314c, the
-top from commit dbfb54b (RTL of commit 06137c4), resumed at faaedfc. Every
-step ran, and ``make handoff`` built the 30 views from its final databases.
+Run ``release_3`` (``runs/release_3.rst``) is one ``make signoff`` of the
+RTL of commit 838829a, started at that commit in the clone of
+``release_2`` with the top's results cleared, and resumed across sessions
+as the top's flow gained stages (the last at commit fc4201d). Every step
+ran, and ``make handoff`` built the 30 views from its final databases.
 
-- The slice passed its sign-off with the release bars and the locked limits
-  compared (``SIGNOFF PASS ce_slice: 29 passed``, recorded at commit
-  6f6d77b), and ``make slice-measure`` passed.
-- The top ended ``SIGNOFF FAIL naturalist_ce: 27 passed; failed: crossings,
-  clocks, electrical``: the shift mode's reset bypass was not listed, one
-  branch net of a clock gate's tree read 140.5 ps of clock slew at TT
-  against 60 ps, and one pin read 406.8 ps against the 320 ps slew limit.
-  Setup is +10.7 ps at SS and hold +1.5 ps at FF in every mode.
-- ``make flat-timing`` missed setup by 13.3 ps at SS into slice 4's reset
-  register, and ``make flat-clock`` read one top register at a slice port
-  +30.1 ps off the slices' mean against 30 ps; its insertion was 596.4 ps
-  against 600 ps.
-- All 19 targets of ``make verif-all`` passed on the final netlists of both
+- The slice, whose stages' inputs had not changed since ``release_2``,
+  passed its sign-off in each slice step (``SIGNOFF PASS ce_slice: 29
+  passed``), and ``make slice-measure`` passed.
+- The top's sign-off step failed on ``record`` alone, whose figures were
+  ``release_2``'s; after a ``--record`` run on the same layout (commit
+  dc6b610), ``make top-signoff`` ended ``SIGNOFF PASS naturalist_ce: 30
+  passed``. Setup is +9.4 ps at SS and hold +5.6 ps at FF in every mode,
+  clock slew 59.8 ps at TT against 60 ps.
+- ``make flat-timing`` passed in every mode (setup +9.4 ps at SS, hold
+  +3.3 ps at FF). ``make flat-clock`` failed: 603.1 ps of insertion
+  against 600 ps, and top registers at slice ports -119.7 to +55.6 ps
+  about the slices' mean against 30 ps; the spread over slice registers and
+  macro clock pins, 73.5 ps, is met.
+- All 21 targets of ``make verif-all`` passed on the final netlists of both
   levels: scan shift through every chain, memory BIST from the TAP with
   every macro clean and with one faulty macro, and the four-state reset
   checks. ``make top-measure``, the IR power check and its case passed.
 
-The hand-off's README marks the top as not signed off. Since the run the
-top RTL has changed (commit 838829a), and run ``release_3``
-(``runs/release_3.rst``) builds the top anew with that RTL and the flow
-changes that answer the misses above.
+``make handoff`` ran again after the passing sign-off (16:58 to 17:09 UTC)
+and wrote the same 30 views, each with the digest of the first build; its
+README now marks both levels as signed off. Commit 5770f3b adds a
+top stage that removes the cause of the insertion miss; a layout from it
+had not been judged when this note was written.
 
-The last top that passed its sign-off is of the earlier RTL: run
-``naturalist_ce_split_2`` (commit 654829f, signed off at commit 3364469,
-``runs/naturalist_ce_split_2.rst``), on which ``make flat-clock`` read
-620.8 ps of insertion against 600 ps. Its databases went with the machine
-that was replaced, as did those of the unfinished release run
-``release_1`` (``runs/release_1.rst``).
+Earlier layouts: run ``release_2`` (RTL before commit 838829a) ended
+SIGNOFF FAIL on its top, and the last top before it that passed, run
+``naturalist_ce_split_2`` (commit 654829f, signed off at commit 3364469),
+read 620.8 ps of insertion. Their databases are gone or replaced.
 
 What stays open
 ---------------
@@ -79,15 +80,11 @@ What stays open
 ===================================  ====================================================  ========================
 Item                                 Figure                                                Run or record
 ===================================  ====================================================  ========================
-top sign-off                         SIGNOFF FAIL on crossings, clock slew (140.5 ps at    ``release_2``
-                                     TT against 60 ps) and one pin's slew (406.8 ps
-                                     against 320 ps); the new top is being built           ``release_3``
-flat setup at SS                     -13.3 ps into slice 4's reset register                ``release_2``
-top registers at slice ports         +30.1 ps at worst against 30 ps (``make               ``release_2``
-                                     flat-clock``)
-clock insertion                      596.4 ps at the latest slice register against         ``release_2``
-                                     600 ps at SS; 620.8 ps on the last signed-off top     ``naturalist_ce_split_2``
-hold margin at the top               +1.5 ps at FF                                         ``release_2``
+clock insertion                      603.1 ps at the latest slice register against         ``release_3``
+                                     600 ps at SS (``make flat-clock``)
+top registers at slice ports         -119.7 to +55.6 ps about the slices' mean against     ``release_3``
+                                     30 ps (``make flat-clock``)
+hold margin at the top               +5.6 ps at FF in sign-off, +3.3 ps in flat timing     ``release_3``
 bump map                             1.93% on VDD with the rails alternating on one        ``naturalist_ce_bumps_1``
                                      50 um array, against the top's 1.8%
 top mutant survivor 13               its extra writes checked in twelve bench runs, not    ``runs/mutants.rst``

@@ -61,6 +61,7 @@ Run                        Stage      WNS (SS)    TNS (SS)    Hold (FF)  Overflo
 ``release_3`` top          grt        not read    not read    not read   0         not run  not read
 ``release_3`` top          routed     -68.1 ps    -1.00 ns    -4.8 ps    0         0        not read
 ``release_3`` top          threshold  +9.0 ps     0.0 ps      -45.4 ps   0         0        not read
+``release_3`` top          final      +9.4 ps     0.0 ps      +5.6 ps    0         0        12,222 um2
 =========================  =========  ==========  ==========  =========  ========  =======  ===============
 
 The routed figures of ``ce_slice_route_3``, ``ce_slice_route_6`` and
@@ -101,7 +102,10 @@ one ``make signoff`` of the RTL of commit 838829a; its rows hold what had
 run when they were written, the routed row being its routed ECO's timing
 before repair and the threshold row the threshold stages' last reading on
 the split stage's extracted wires, which the stopped sign-off of that
-layout matched (hold -45.4 ps at FF on four scan-in paths).
+layout matched (hold -45.4 ps at FF on four scan-in paths), and the final
+row the signed-off top after the last stage (``SIGNOFF PASS naturalist_ce:
+30 passed``). Its slice row would repeat ``release_2``'s, since the slice
+stages' inputs did not change.
 
 The power trials ``naturalist_ce_grid_1`` (top grids on a placed top) and
 ``naturalist_ce_bumps_1`` (an alternating bump map on the routed top)

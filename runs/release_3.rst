@@ -276,6 +276,143 @@ behind the split stage's clock repeaters towards the slices' mean.
 The run was resumed with ``make signoff SIGNOFF_RESUME=1`` at 09:11 UTC, at
 commit fc4201d in the clone, from that stage's layout.
 
+Sign-off of the last stage's layout
+-----------------------------------
+
+The resumed ``make signoff`` ran every step on that layout, from 09:11 to
+11:14 UTC at commit fc4201d:
+
+- ``slice-checks-and-top-flow`` passed in 2,120 s: the slice's sign-off
+  again (``SIGNOFF PASS ce_slice: 29 passed``), ``make slice-measure``,
+  and the top's fill, final database and GDS;
+- ``top-signoff-flat-verif`` failed in 4,619 s, on the top's record check
+  and on ``make flat-clock`` (below);
+- ``top-measure`` (8,669 hold buffers, 5.17% of the top's cell area; 5,702
+  SLVT cells of 61,286, 9.3%), ``ir-power`` (the top judged at 524.4 mW
+  against a load case of 426.0 mW), ``ir-power-case`` and ``handoff`` (30
+  views) passed.
+
+The top's sign-off ended::
+
+    SIGNOFF FAIL naturalist_ce (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check passed but ``record``, which compares the run's main figures
+with ``runs/signoff.csv``. That file held ``release_2``'s top, and two of
+its figures follow from the RTL and constraints that this run changed::
+
+    fail excepted_endpoints: 4440, recorded as 4432 (within 0.02)
+    fail synth_cells: 41029, recorded as 42133 (within 843)
+
+The run's figures on its checks:
+
+=============  =====================================================================
+Check          Figure on the last stage's layout
+=============  =====================================================================
+slack          setup +9.4 ps at SS (``u_hash_0.out_bucket[10]`` into
+               ``u_xbar.gen_bus[0].credit[18]``), hold +5.6 ps at FF and
+               +19.7 ps at SS, in every mode
+``scan_en``    +3,998.5 ps of setup at SS in shift, to ``u_slice_3/scan_en``
+clocks         clock slew 59.8 ps at TT (``u_xbar.slice_data[833]``, 0 of
+               17,596 pins over 60 ps); port skew on ``clk`` 39.1 ps at SS
+               (limit 50)
+electrical     0 pins over; slew 0.314 ns at worst at SS (limit 0.32)
+drc, lvs       0 markers in judged rules on 766 of 3,828 windows; LVS clean;
+               no router marker
+ir, power      1.45% on VDD and 1.29% on VSS against 1.8%; 524.4 mW at TT
+crossings      19 of 19 items
+bench,         17 of 17 runs at 2,000 records per 1,000 cycles; 98.9% lines,
+coverage       94.4% branches
+mutants        27 of 30 (survivors 11, 13 and 16) and 18 of 20 on the control
+               draw (95 and 98)
+gatesim,       24 of 24 gate-level runs; the final netlist equals the
+equiv, rtl     synthesised one
+=============  =====================================================================
+
+Beside it:
+
+- ``make flat-timing`` passed in every mode: setup +9.4 ps at SS, hold
+  +3.3 ps at FF;
+- ``make flat-clock`` failed: insertion 603.1 ps at worst against 600 ps
+  (566.9 ps on average), spread 73.5 ps (limit 100), slice clock pins
+  within 11.4 ps (slices 1 and 5 at 392.0 and 392.4 ps, the others 381.0
+  to 386.1 ps), and top registers at slice ports -119.7 to +55.6 ps about
+  the slices' mean at SS (-80.6 to +33.6 ps at FF) against 30 ps: the
+  earliest is ``u_job.snap_stalls[42]`` on the snapshot clone's net, the
+  latest ``u_xbar.slice_data[769]``;
+- all 21 targets of ``make verif-all`` passed on the final netlists of both
+  levels.
+
+The record, and the sign-off again
+----------------------------------
+
+``signoff run signoff/naturalist_ce.toml`` with the flow's slice views,
+``--only bench,size,placement,routing,power,slack,constrained,exceptions
+--record -j 10`` on the same layout (14:33 to 15:01 UTC) passed those eight
+checks and wrote the top's 17 figures to ``runs/signoff.csv`` (commit
+dc6b610). ``make top-signoff`` on the same layout and views, with that
+file (``-j 10``, 15:03 to 16:54 UTC, 6,695 s of it in drc while the trim
+stage below ran beside it), then ended::
+
+    SIGNOFF PASS naturalist_ce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``record`` at 19 of 19 items and every figure of the table above
+unchanged. This is the signed-off top of the run; ``make flat-clock`` on
+it fails as above.
+
+``make handoff`` then ran again in the clone (16:58 to 17:09 UTC) and wrote
+the same 30 views, each with the digest of the first build, its README now
+marking both levels as signed off. The layout picture
+(``runs/release_3_routed.png``) is ``scripts/top_layout_picture.py`` on the
+top's GDS.
+
+Clock insertion: the dead clone buffer
+--------------------------------------
+
+Slices 1 and 5 take their clock about 11 ps after slices 0 and 4, though
+the H-tree's two halves are drawn alike. ``runs/release_3_tree_probe.tcl``
+reads the H-tree's buffers and loads on the layout's extracted wires at SS
+in the flow's mode, and the difference arises on one net: ``clock_west_1`` drives column 0's buffers 104.5 um
+west and column 1's 104.5 um east, whose inputs read 351.7 ps (slew
+63 ps) and 361.7 ps (slew 85 ps). The net has a fifth load,
+``clone_1_clock_gates_0``, a BUFx12f 133 um east of its driver, past
+column 1's taps, whose output drives nothing. The tree builder cloned
+``clock_gates_0`` with the clone of u_job's snapshot gate, and the hook
+after the tree (``flow/naturalist_ce/post_cts.tcl``) fed that gate from
+column 1's gate buffer, leaving the cloned buffer without a load since
+the tree stage. It is the only cell of the layout on a clock net that
+drives nothing, the tree builder's 285 balancing loads aside.
+
+``runs/release_3_trim_probe.tcl`` timed the layout on placement-estimated
+wires with and without that buffer. Without it, column 1's buffers came
+12.6 ps earlier (467.6 to 455.0 ps), column 0's 1.0 ps, slices 1 and 5's
+clock pins 14.5 ps, and the two columns within 0.3 ps of each other. On
+the same estimates, the paths from ``u_hash_0``'s stage-3 registers (column
+0) into ``u_xbar.gen_bus[0].credit`` (column 1) lost 11 ps of setup, from
++6.8 to -4.2 ps, and the input paths into ``u_stream_in_*.pin_data`` lost
+11 ps of hold.
+
+Commit 5770f3b adds a stage ahead of the last stage's repair
+(``flow/naturalist_ce/eco_trim.tcl``): it removes each cell on a clock net
+whose outputs reach no pin, but the balancing loads, and routes the nets
+that those cells hung on anew. The repair stage after it now also repairs
+setup by sizing and threshold swaps where its routed wires read under
+2 ps at SS, before its hold repair.
+
+The stage runs on a copy of the clone and its databases
+(``make top-final`` at commit 5770f3b from 15:16 UTC, then the resumed
+``make signoff``), so that the signed-off layout stands until the new one
+is judged. Its first step removed the one cell and routed
+``clock_west_1_clk`` anew::
+
+    eco_trim: removed clone_1_clock_gates_0 BUFx12f_ASAP7_75t_SL at (357.0, 217.1)
+    eco_trim: 1 cells removed, 1 nets to route: clock_west_1_clk
+
+That route stopped after 75 minutes on DRT-1231 at the pin that had
+stopped the last stage's first try,
+``u_collect.gen_queue[7].gen_entry[0].value[134]$_DFF_P_/D``, and its
+second try, which routes that pin's net anew as well, was running when
+this was written.
+
 Progress
 --------
 
@@ -311,4 +448,17 @@ slice-checks-and-top-flow       0189f49     PASS           8,678 s: slice sign-o
 top-signoff-flat-verif          0189f49     stopped        at 07:20 UTC: slack and clocks FAIL, as above
 top last stage                  fc4201d     PASS           ``make top-eco-fix``, 07:22 to 09:11 UTC
 start (resumed)                 fc4201d     \-             09:11 UTC
+slice-flow                      fc4201d     PASS           0 s
+slice-checks-and-top-flow       fc4201d     PASS           2,120 s: slice sign-off PASS again; top fill
+                                                           and GDS
+top-signoff-flat-verif          fc4201d     FAIL           4,619 s: top SIGNOFF FAIL (record alone);
+                                                           flat-timing PASS, flat-clock FAIL;
+                                                           verif-all 21 of 21
+top-measure, ir-power,          fc4201d     PASS           7 s, 1 s, 1 s, 601 s
+ir-power-case, handoff
+record and top sign-off         dc6b610     PASS           ``--record`` on eight checks, then
+                                                           ``make top-signoff``: SIGNOFF PASS, 30 passed
+handoff (again)                 fc4201d     PASS           the same 30 views
+trim stage (copy of the clone)  5770f3b     \-             15:16 UTC; first route try stopped on
+                                                           DRT-1231 at 16:31 UTC
 ==============================  ==========  =============  ===========================================

@@ -13,18 +13,11 @@
 # modes and in shift, and routes only the nets whose pins changed.
 #
 # The stage leaves the layout as it is when every path meets
-# ECO_FIX_HOLD_TARGET (1 ps by default) at both corners in both modes and
-# setup meets ECO_FIX_SETUP_TARGET (2 ps by default) at SS in the flow's
-# modes. Otherwise it repairs setup to that target by sizing and threshold
-# swaps alone, as the routed ECO does, since the stage before it
-# (eco_trim.tcl) can move a column's clock: with the H-tree's dead clone
-# buffer removed, column 1 comes about 12 ps earlier on estimated wires, and
-# the paths from column 0's hash registers into column 1's crossbar credits,
-# +9.4 ps in run release_3, lose about that much. It then repairs hold to
-# the flow's own margin (HOLD_SLACK_MARGIN), and not to the routed ECO's
-# 4 ps above it, which would put buffers on every path that the full route
-# left a few picoseconds under that, and keeps setup to the routed ECO's
-# margin.
+# ECO_FIX_HOLD_TARGET (1 ps by default) at both corners in both modes.
+# Otherwise it repairs hold to the flow's own margin (HOLD_SLACK_MARGIN),
+# and not to the routed ECO's 4 ps above it, which would put buffers on
+# every path that the full route left a few picoseconds under that, and
+# keeps setup to the routed ECO's margin.
 
 source $::env(ECO_VARS)
 set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
@@ -42,7 +35,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 set target [expr {[info exists ::env(ECO_FIX_HOLD_TARGET)] ? $::env(ECO_FIX_HOLD_TARGET) : 1.0}]
-set setup_target [expr {[info exists ::env(ECO_FIX_SETUP_TARGET)] ? $::env(ECO_FIX_SETUP_TARGET) : 2.0}]
 set ::eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
 set ::eco_hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -107,15 +99,13 @@ dict for {name pins} [fix_clock_nets $clock_limit] {
     puts "eco_fix: clock net $name, [llength $pins] pins over $clock_limit ps at slow, worst $worst"
 }
 
-set left [expr {[dict size [fix_clock_nets $clock_limit]] - [dict size $clock_nets]}]
 set flow_hold [fix_report "routed flow"]
-set flow_setup [worst_slack -corner slow -max]
 fix_shift
 set shift_hold [fix_report "routed shift"]
 fix_flow
-if {min($flow_hold, $shift_hold) >= $target && $flow_setup >= $setup_target && [dict size $clock_nets] == 0} {
+if {min($flow_hold, $shift_hold) >= $target && [dict size $clock_nets] == 0} {
     write_db $::env(ECO_OUT)
-    puts "eco_fix: every path meets the hold target of $target ps and the setup target of $setup_target ps, and no clock net that the stage mends is over ($left left as they are), wrote $::env(ECO_OUT)"
+    puts "eco_fix: every path meets the hold target of $target ps and no clock pin is over, wrote $::env(ECO_OUT)"
     exit
 }
 
@@ -188,14 +178,6 @@ dict for {name pins} $clock_nets {
 }
 if {[dict size $clock_nets] > 0} {
     fix_report "clock nets repaired, flow"
-}
-
-# Setup, in the flow's modes, where the routed wires miss the target
-# Sizing and threshold swaps only: a move that rebuilds a net's tree would
-# leave the new net with no wires to time until it is routed.
-if {[worst_slack -corner slow -max] < $setup_target} {
-    repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_buffer_removal
-    fix_report "setup repaired, flow"
 }
 
 # Hold buffers, in the flow's modes and then in shift

@@ -130,8 +130,8 @@ carries the case.
        of ``naturalist_ce_split_2`` and 800.2 ps in
        ``naturalist_ce_route_2``)
      - slice passed; top missed by 3.1 ps on ``release_3``'s signed-off
-       top, where a buffer that the tree builder cloned and left without a
-       load delays slices 1 and 5 (``runs/release_3.rst``)
+       top, where the H-tree's wire to column 1 is 4 ps slower than the
+       one to column 0 and delays slices 1 and 5 (``runs/release_3.rst``)
    * - R9
      - The slice has at least 9,000 scan flip-flops, so its cells take about
        4,700 um2 rather than 3,600 um2, and the planned outline starts above
@@ -250,7 +250,7 @@ In short, R1 to R7, R9, R10, C1 to C4 and C6 are covered by runs that
 pass. R8 passes in the slice (184.8 ps); the signed-off top of
 ``release_3`` reaches the slice registers and macros in 603.1 ps at worst
 (``make flat-clock``), 3.1 ps over the limit, so R8 stays open at the top
-with that figure and its cause. C5 stays open with its measured figure.
+with that figure. C5 stays open with its measured figure.
 
 C5 and C6 come from a review of the redesigned top clock tree and power
 grid. C6 is closed in the plan, and C5 stays open with its measured figure.

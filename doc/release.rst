@@ -65,9 +65,10 @@ ran, and ``make handoff`` built the 30 views from its final databases.
 
 ``make handoff`` ran again after the passing sign-off (16:58 to 17:09 UTC)
 and wrote the same 30 views, each with the digest of the first build; its
-README now marks both levels as signed off. Commit 5770f3b adds a
-top stage that removes the cause of the insertion miss; a layout from it
-had not been judged when this note was written.
+README now marks both levels as signed off. A stage that removed a dead
+clone buffer from the H-tree net of columns 0 and 1 and routed the net
+anew (commit 5770f3b) made the insertion worse on a trial copy, and is out
+of the flow again.
 
 Earlier layouts: run ``release_2`` (RTL before commit 838829a) ended
 SIGNOFF FAIL on its top, and the last top before it that passed, run

@@ -365,22 +365,26 @@ marking both levels as signed off. The layout picture
 (``runs/release_3_routed.png``) is ``scripts/top_layout_picture.py`` on the
 top's GDS.
 
-Clock insertion: the dead clone buffer
+Clock insertion: the H-tree's west net
 --------------------------------------
 
 Slices 1 and 5 take their clock about 11 ps after slices 0 and 4, though
 the H-tree's two halves are drawn alike. ``runs/release_3_tree_probe.tcl``
 reads the H-tree's buffers and loads on the layout's extracted wires at SS
-in the flow's mode, and the difference arises on one net: ``clock_west_1`` drives column 0's buffers 104.5 um
-west and column 1's 104.5 um east, whose inputs read 351.7 ps (slew
-63 ps) and 361.7 ps (slew 85 ps). The net has a fifth load,
-``clone_1_clock_gates_0``, a BUFx12f 133 um east of its driver, past
-column 1's taps, whose output drives nothing. The tree builder cloned
-``clock_gates_0`` with the clone of u_job's snapshot gate, and the hook
-after the tree (``flow/naturalist_ce/post_cts.tcl``) fed that gate from
-column 1's gate buffer, leaving the cloned buffer without a load since
-the tree stage. It is the only cell of the layout on a clock net that
-drives nothing, the tree builder's 285 balancing loads aside.
+in the flow's mode, and the difference arises on one net: ``clock_west_1``
+drives column 0's buffers 104.5 um west and column 1's 104.5 um east, whose
+inputs read 351.7 ps (slew 63 ps) and 361.7 ps (slew 85 ps). On the same
+wires (``runs/release_3_spef_net.py``), the resistance from the driver is
+about alike, 1,441 ohm to ``clock_column_0`` and 1,509 ohm to
+``clock_column_1``, but the Elmore delay is 8.7 ps to the one and 12.8 ps
+to the other. The east branch carries a fifth load:
+``clone_1_clock_gates_0``, a BUFx12f 28 um past column 1's taps, whose
+output drives nothing. The tree builder cloned ``clock_gates_0`` with the
+clone of u_job's snapshot gate, and the hook after the tree
+(``flow/naturalist_ce/post_cts.tcl``) fed that gate from column 1's gate
+buffer, leaving the cloned buffer without a load since the tree stage. It
+is the only cell of the layout on a clock net that drives nothing, the
+tree builder's 285 balancing loads aside.
 
 ``runs/release_3_trim_probe.tcl`` timed the layout on placement-estimated
 wires with and without that buffer. Without it, column 1's buffers came
@@ -391,27 +395,37 @@ the same estimates, the paths from ``u_hash_0``'s stage-3 registers (column
 +6.8 to -4.2 ps, and the input paths into ``u_stream_in_*.pin_data`` lost
 11 ps of hold.
 
-Commit 5770f3b adds a stage ahead of the last stage's repair
-(``flow/naturalist_ce/eco_trim.tcl``): it removes each cell on a clock net
-whose outputs reach no pin, but the balancing loads, and routes the nets
-that those cells hung on anew. The repair stage after it now also repairs
-setup by sizing and threshold swaps where its routed wires read under
-2 ps at SS, before its hold repair.
-
-The stage runs on a copy of the clone and its databases
-(``make top-final`` at commit 5770f3b from 15:16 UTC, then the resumed
-``make signoff``), so that the signed-off layout stands until the new one
-is judged. Its first step removed the one cell and routed
-``clock_west_1_clk`` anew::
+Commit 5770f3b tried the removal as a stage ahead of the last stage's
+repair (``flow/naturalist_ce/eco_trim.tcl``: each cell on a clock net
+whose outputs reach no pin, but the balancing loads, comes out, and the
+nets that those cells hung on are routed anew), with setup repair by
+sizing added to the repair. It ran on a copy of the clone and its
+databases (``make top-final`` from 15:16 UTC), so that the signed-off
+layout stood::
 
     eco_trim: removed clone_1_clock_gates_0 BUFx12f_ASAP7_75t_SL at (357.0, 217.1)
     eco_trim: 1 cells removed, 1 nets to route: clock_west_1_clk
 
-That route stopped after 75 minutes on DRT-1231 at the pin that had
-stopped the last stage's first try,
-``u_collect.gen_queue[7].gen_entry[0].value[134]$_DFF_P_/D``, and its
-second try, which routes that pin's net anew as well, was running when
-this was written.
+Its first route try stopped after 75 minutes on DRT-1231 at the pin that
+had stopped the last stage's first try
+(``u_collect.gen_queue[7].gen_entry[0].value[134]$_DFF_P_/D``), and the
+second, which routed that pin's net anew too, ended with 0 violations at
+17:38 UTC. The router gave ``clock_west_1_clk`` a new path east, 12 um
+north on M7 and along another M6 track, with 2,228 ohm and 18.9 ps of
+Elmore delay to ``clock_column_1`` (1,470 ohm and 9.2 ps to
+``clock_column_0``). Column 1's input then read 364.6 ps (slew 93 ps),
+3 ps later than before the removal, and column 0's 351.3 ps. The repair
+pass that followed read setup +10.9 ps at SS and hold -45.5 ps at FF on
+the routed wires before its repair, and was stopped in its route at
+18:00 UTC, since the layout would not meet the insertion. Commit 6e110a3
+takes the stage out of the flow again, so that the flow builds the
+signed-off layout; the scripts stay at commit 5770f3b.
+
+The stub and the buffer's pin thus account for about 4 ps of the Elmore
+difference on the old path, and a new route can lose more than that. A
+mend has to keep the east branch on its straight M6 track: cut the
+removed buffer's stub out of the existing wire rather than route the net
+anew, or route the net alone with its guides held.
 
 Progress
 --------
@@ -459,6 +473,7 @@ ir-power-case, handoff
 record and top sign-off         dc6b610     PASS           ``--record`` on eight checks, then
                                                            ``make top-signoff``: SIGNOFF PASS, 30 passed
 handoff (again)                 fc4201d     PASS           the same 30 views
-trim stage (copy of the clone)  5770f3b     \-             15:16 UTC; first route try stopped on
-                                                           DRT-1231 at 16:31 UTC
+trim stage (copy of the clone)  5770f3b     stopped        15:16 UTC; routed at 17:38 UTC after one
+                                                           DRT-1231 stop; column 1 3 ps later; stopped
+                                                           in the repair's route at 18:00 UTC
 ==============================  ==========  =============  ===========================================

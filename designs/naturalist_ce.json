@@ -77,7 +77,7 @@
       "+test=workload +seed=1",
       "+test=collide +seed=1",
       "+test=order +seed=1",
-      "+test=backpressure+abort_backpressure +seed=1",
+      "+test=backpressure+abort_backpressure+drain_boundary +seed=1",
       "+test=regs+irq_job_end +seed=1",
       "+test=bist +seed=1 +fault_macro=53 +disturb_bank=0",
       "+test=control +seed=1",

@@ -636,3 +636,72 @@ The bench runs took 67 s in all in the bench check, against the 40 s that
 the design's bench settings name; the check passes with a note that gate
 simulation and mutants then take longer. ``irq_job_end`` takes about 10 s
 of it, since each of its 33 jobs drains the empty table.
+
+The collector's upstream check
+------------------------------
+
+Before the collector starts a slice's drain, its ``upstream_empty`` flag must
+show every column upstream of the last merge stage empty and no beat in the
+queues of slices 3 and 7. The fault below, taken at the ports of
+``naturalist_ce``, passed the twelve runs of commit ad36e98::
+
+    rtl/top/ce_collect.sv, line 314
+    old: assign upstream_empty = column_empty[2] && !queue_ready[3] && !queue_ready[7];
+    new: assign upstream_empty = column_empty[2] || !queue_ready[3] && !queue_ready[7];
+
+With the fault the flush passes at once whenever the queues of slices 3 and
+7 are empty, and three cycles later with beats still in those queues. The
+next slice's beats then meet the last beats of the slice before it at a
+merge stage, whose round-robin pick mixes them. A slice's drain walks all
+1,024 of its buckets, and no earlier job had the next slice's first beats
+arrive while the beats of the slice before it still waited in its queue.
+
+Run 4 now ends with ``drain_boundary``. Its jobs place one key at each of the
+first 4 and the last 20 buckets of every slice (192 records on input 0), so
+that each slice's last beats fill the collector up to its queue just before
+the slice ends and the next slice's first beats follow a few cycles after its
+drain starts. The output is taken in 10%, 25% and 50% of cycles at random,
+and every beat is checked against the output rules. The runs below were made
+on the RTL of commit ad36e98 with this bench:
+
+==============================================  ===========================================
+Run                                             Result
+==============================================  ===========================================
+``test=drain_boundary``, design                 pass, 192 beats in each of the three jobs
+``test=drain_boundary``, with the fault         fail, 34 errors (rule 4), then stopped
+``make top-runs``, design                       12 of 12 pass
+``make top-runs``, with the fault               11 of 12 pass, run 4 fails
+``make top-faults``                             the fault is shown: PASS
+==============================================  ===========================================
+
+Each error with the fault names a beat of the slice before a change that
+left after the next slice's first beat. The job at 10% shows it at all
+seven slice changes, slice 3 to slice 4 included, where the two slices'
+beats meet at the last stage. The job at 25% shows it at four, and the
+bench stops at its error limit before the job at 50%::
+
+    BENCH FAIL [9850.00 ns] clk cycle 9849: drain_boundary_10: rule 4: drained beat 22 at bucket s0 b3 l253 does not rise from 1024
+    BENCH FAIL [9850.00 ns] clk cycle 9849: drain_boundary_10: rule 4: drained beat 94 at bucket s3 b3 l253 does not rise from 4096
+
+``make top-faults`` builds the bench on a copy of the RTL with each one-line
+fault of ``tests/cases/faults`` and expects the named check to fail. It fails
+when the line no longer reads as the case says, and on a case whose change
+leaves the line as it is (``the bench did not fail: FAIL``).
+
+The sign-off command's bench, coverage and mutant checks on the same RTL and
+bench (``--only bench,coverage,mutants``, ``-j 8``) keep the draw's survivors::
+
+    PASS  bench     17 of 17 items passed; the runs took 108 s in all
+    PASS  coverage  lines 98.897 % (1076 of 1088), branches 94.433 % (475 of 503)
+    PASS  mutants   all 90 % (at least 85), 27 of 30 caught
+                    control 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+    survivors 11, 13, 16 (all) and 95, 98 (control), at the same lines as before
+
+The bench check ran beside two builds of the bench, so its 108 s is longer
+than a run on an idle machine.
+
+The fault has a second effect, found by reading the RTL and not simulated.
+Once the drain has ended, the last beat can leave up to three cycles sooner,
+while the column marks still read as not empty. The specification does not
+fix that cycle, so no output can show it. While a queue of column 3 holds
+beats, the last stage stays full and sends no beat with ``tlast``.

@@ -1916,6 +1916,74 @@ module naturalist_ce_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run 4, third test: each slice's drain starts while the last beats of
+  // the slice before it still wait in the collector
+  // ------------------------------------------------------------------
+
+  localparam logic [31:0] BOUNDARY_SEED = 32'h5BD1_E995;
+  localparam int BOUNDARY_HEAD = 4;
+  localparam int BOUNDARY_TAIL = 20;
+  localparam int BOUNDARY_RECORDS = 8 * (BOUNDARY_HEAD + BOUNDARY_TAIL);
+
+  // Append one put whose key has the given home bucket to input 0
+  function automatic void boundary_beat(logic [12:0] bucket, bit last);
+    logic [255:0] record;
+    record = {random32(), random32(), 8'h01, 24'(random32()), random32(), key_for_bucket(bucket, BOUNDARY_SEED)};
+    beat_count[0] = beat_count[0] + 1;
+    stimulus0[beat_count[0]] = {3'd0, last, 12'd0, record};
+  endfunction
+
+  // One key at each of the first four and the last twenty buckets of every
+  // slice. A slice's drain walks all its buckets, so its last beats leave it
+  // just before its end, and with the output mostly held they fill the
+  // collector up to the slice's queue. The next slice's first beats come a
+  // few cycles after its drain starts, so a drain started before the
+  // collector has moved the earlier beats past the next slice's column
+  // mixes the two slices' beats and breaks the rising bucket order.
+  function automatic void boundary_job_make(string name);
+    int made;
+    stimulus_clear();
+    made = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 1024; i++) begin
+        if (i < BOUNDARY_HEAD || i >= 1024 - BOUNDARY_TAIL) begin
+          made = made + 1;
+          boundary_beat({3'(s), 10'(i)}, made == BOUNDARY_RECORDS);
+        end
+      end
+    end
+    stimulus0[0] = 272'(beat_count[0]);
+    model_seed = BOUNDARY_SEED;
+    model_enables = 2'b01;
+    job_name = name;
+    drivers_rewind();
+  endfunction
+
+  task automatic test_drain_boundary();
+    string name;
+    int percents [3];
+    percents = '{10, 25, 50};
+    note("drain_boundary: keys at the first and last buckets of every slice, output held at random");
+    extra_gap_percent = 0;
+    foreach (percents[attempt]) begin
+      name = $sformatf("drain_boundary_%0d", percents[attempt]);
+      boundary_job_make(name);
+      job_program();
+      ready_mode = READY_RANDOM;
+      ready_percent = percents[attempt];
+      job_start();
+      job_wait_output(60000, name);
+      note($sformatf("%s: %0d records accepted, %0d beats out, m_axis_tready high in %0d%% of cycles", name, accepted_total,
+                     out_data.size(), ready_percent));
+      if (accepted_total != BOUNDARY_RECORDS) fail($sformatf("%s: %0d records accepted of %0d", name, accepted_total, BOUNDARY_RECORDS));
+      check_output_rules(name, 0);
+      job_check_registers(name, 0, 0);
+      job_close();
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  // ------------------------------------------------------------------
   // Run 5: register port
   // ------------------------------------------------------------------
 
@@ -3394,6 +3462,7 @@ module naturalist_ce_tb;
       "reset_core": return 190.0;
       "bist": return 350.0;
       "abort_backpressure": return 360.0;
+      "drain_boundary": return 100.0;
       "bus_reset_access": return 2.0;
       "irq_job_end": return 720.0;
       "irq_core_reset": return 60.0;
@@ -3414,6 +3483,7 @@ module naturalist_ce_tb;
       "reset_other": test_reset_other();
       "reset_min": test_reset_min();
       "abort_backpressure": test_abort_backpressure();
+      "drain_boundary": test_drain_boundary();
       "bus_reset_access": test_bus_reset_access();
       "irq_job_end": test_irq_job_end();
       "irq_core_reset": test_irq_core_reset();

@@ -13,7 +13,7 @@ TB_TOP_SOURCES = tb/naturalist_ce_tb.sv
 TB_TOP_DEFINES ?=
 
 # Runs of the bench, plusargs joined by commas
-TOP_RUNS = test=workload test=collide test=order test=backpressure+abort_backpressure test=regs+irq_job_end \
+TOP_RUNS = test=workload test=collide test=order test=backpressure+abort_backpressure+drain_boundary test=regs+irq_job_end \
            test=bist,fault_macro=53,disturb_bank=0 test=control test=reset_core+irq_core_reset test=reset_other+bus_reset_access \
            test=reset_min,seed=1 test=reset_min,seed=2,sweep=start test=reset_min,seed=3,sweep=bist
 
@@ -21,7 +21,7 @@ TEST ?= workload
 SEED ?= 1
 ARGS ?=
 
-.PHONY: top-vectors top-bench top-sim top-runs
+.PHONY: top-vectors top-bench top-sim top-runs top-faults
 
 # Regenerate the committed vectors
 top-vectors:
@@ -69,3 +69,10 @@ top-runs: top-bench
 	printf "%-36s %7.2f s\n" "total" "$$(echo "$$total_end - $$total_start" | bc)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Run the bench on each one-line fault of tests/cases/faults, which it must show
+TOP_FAULTS = $(wildcard tests/cases/faults/*.fault)
+top-faults:
+	@for case in $(TOP_FAULTS); do \
+	  bash scripts/bench_fault.sh $$case $(TB_TOP_DIR)/faults/$$(basename $$case .fault) || exit 1; \
+	done

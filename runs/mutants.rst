@@ -700,6 +700,16 @@ bench (``--only bench,coverage,mutants``, ``-j 8``) keep the draw's survivors::
 The bench check ran beside two builds of the bench, so its 108 s is longer
 than a run on an idle machine.
 
+The gate-level check (``--only gatesim``, ``-j 8``) in the CI clone of
+commit c24e288, on its synthesised top with the slice's placeholder
+Liberty, passes all twelve runs from seed1, seed2, seed3 and ones. Its item
+for the final netlist fails, because that clone has no layout, so the new
+job has not run on a routed netlist::
+
+    ERROR gatesim      12 of 13 items passed, 644 s
+            error final/build: files.odb: there is no file build/naturalist_ce/results/asap7/naturalist_ce/base/6_final.odb
+    pass synth/test=backpressure+abort_backpressure+drain_boundary,seed=1 passes from seed1, seed2, seed3, ones
+
 The fault has a second effect, found by reading the RTL and not simulated.
 Once the drain has ended, the last beat can leave up to three cycles sooner,
 while the column marks still read as not empty. The specification does not
